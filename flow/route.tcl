@@ -29,9 +29,16 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The router stops after this many passes. The first pass of R08 took 1 h 48 min
+# on 12 threads and left 28,854 violations, and its second pass had reached
+# only 20 % after 24 minutes, so the first full pass stops after one. The
+# violations left are reported here and judged by sign-off.
+set route_end_iteration 1
+
 detailed_route \
     -output_drc            $reports_dir/5_route_drc.rpt \
     -drc_report_iter_step  5 \
+    -droute_end_iter       $route_end_iteration \
     -verbose               1
 
 # Violations left by the router are reported here and judged by the

@@ -218,3 +218,45 @@ reset path; the core clock group had -16.1 ps), hold +5.8 ps at SS and +9.0 ps
 at FF, TNS -104.3 ps, all on placement parasitics. Not run on R08 to R10:
 the repair on global-route parasitics, a finished detailed route, GDS, the full
 sign-off run, IR drop, power, DRC, LVS and the views of a routed database.
+
+R10: global route with repair
+-----------------------------
+
+Global routing of R10 (flow c5b72f5, the stage that repairs on global-route
+parasitics) cleared the overflow after 13 extra iterations, as R08 had after
+12. Usage is 31.0 % over M2 to M7, with M2 at 57.9 %, M3 at 48.0 % and M4 at
+33.0 %. Double spacing went on 1,957 clock nets, and 363 leaf nets kept the
+normal rule.
+
+On global-route parasitics the core clock group started at -187.0 ps over 232
+endpoints, against -361.3 ps for R08 without the repair. repair_design
+buffered 29 nets, the setup repair (20 % of the endpoints) ended at -68.1 ps
+with 14 endpoints failing, mostly by swapping 1,537 cells to SLVT, and the
+hold repair added 24 buffers:
+
+::
+
+    worst slack max -68.1
+    worst slack min -7.0
+    tns max -584.8
+
+The worst path runs from ``u_bin_queue.out_word[39]`` to
+``u_cand_unit.a_at_count[4]`` through ten XOR stages (782 ps of logic). Its
+launch clock arrives at 710.2 ps and its capture clock at 521.5 ps, so the
+tree's skew costs 189 ps on it, more than the whole miss. The skew between the
+gated branches is the cause to remove, not the logic. Hold at FF is +9.4 ps on
+the first groups of the report, with three paths between -3.1 and -0.7 ps
+among the scan and port paths.
+
+==========================  ==========  ==========
+Figure                      R08         R10
+==========================  ==========  ==========
+extra GRT iterations        12          13
+usage M2 to M7              30.7 %      31.0 %
+core clock group, SS        -361.3 ps   -68.1 ps
+TNS, SS                     n/a         -584.8 ps
+worst hold, flow            +10.2 ps    -7.0 ps
+==========================  ==========  ==========
+
+Detailed routing started from this database with the router stopped after its
+first pass (see below).
