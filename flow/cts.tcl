@@ -41,13 +41,33 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
+# Architectural clock gates
+# ----------------------------------------------------------------------------
+
+# The bins gate drives the one gated branch that the tree builder does not pad,
+# and every other branch is padded to it. An ICGx1 there drives its branch at
+# 243 ps slew, so the four unit gates take the strongest SLVT gate.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match *u_icg [$inst getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "cts: $gates unit clock gates set to [$gate_master getName]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis \
-    -root_buf               BUFx12_ASAP7_75t_L \
-    -buf_list               {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf                     BUFx16f_ASAP7_75t_SL \
+    -buf_list                     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
+    -sink_clustering_size         20 \
+    -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -86,6 +106,7 @@ proc net_driver {net} {
     return ""
 }
 
+set macro_feeds {}
 foreach pair $macro_clocks {
     lassign $pair iterm name
     set root [$block findNet $name]
@@ -109,17 +130,38 @@ foreach pair $macro_clocks {
         set best $root
     }
 
-    # The SRAM inputs need 50 ps of hold, so the macro is clocked from the
-    # input of its leaf buffer, one buffer ahead of the registers that drive
-    # it. The read data gains the same time.
-    set driver [net_driver $best]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set best [[[$driver getInst] findITerm A] getNet]
+    # The SRAM inputs need 50 ps of hold, so the macro is clocked one buffer
+    # ahead of the registers that drive it, and the read data gains the same
+    # time. Its 25 fF pins would slow a register branch, so each macro gets a
+    # buffer of its own, fed from the net above the leaf buffer's parent.
+    set feed $best
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [net_driver $feed]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set feed [[[$driver getInst] findITerm A] getNet]
     }
-    $iterm connect $best
-    puts [format "cts: %-40s on %-32s, nearest leaf driver %.1f um away" \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] [ord::dbu_to_microns $best_distance]]
+    lappend macro_feeds [list $iterm $feed $box $best_distance]
 }
+
+foreach entry $macro_feeds {
+    lassign $entry iterm feed box best_distance
+    set key "[[$iterm getInst] getName] [$feed getName]"
+    if {![info exists macro_net($key)]} {
+        set index  [array size macro_net]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_macro_$index]
+        set macro_net($key) [odb::dbNet_create $block clknet_macro_$index]
+        $macro_net($key) setSigType CLOCK
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $macro_net($key)
+    }
+    $iterm connect $macro_net($key)
+    puts [format "cts: %-40s on %-20s from %-32s, nearest leaf driver %.1f um away" \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$macro_net($key) getName] [$feed getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

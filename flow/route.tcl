@@ -29,10 +29,11 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router stops after this many passes. The first pass of R08 took 1 h 48 min
-# on 12 threads and left 28,854 violations, and its second pass had reached
-# only 20 % after 24 minutes, so the first full pass stops after one. The
-# violations left are reported here and judged by sign-off.
+# The router counts its passes from 0 and stops after the one given here, so
+# 1 gives two passes. The first pass of R08 took 1 h 48 min on 12 threads and
+# left 28,854 violations, and its second was slower still, so the first full
+# pass stops there. The violations left are reported here and judged by
+# sign-off.
 set route_end_iteration 1
 
 detailed_route \
