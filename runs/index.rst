@@ -26,11 +26,13 @@ R09  ca19736  clock tree    -38.5   -500.5   +4.9        n/a          n/a     7,
 R09  ca19736  global route  n/a     n/a      n/a         not cleared  n/a     stopped after 27
 R10  ca19736  placement     +9.3    0        -13.7       n/a          n/a     12,938 um2
 R10  ca19736  clock tree    -19.3   -104.3   +5.8        n/a          n/a     6,882 hold cells
+R10  ca19736  global route  -68.1   -584.8   -7.0        0            n/a     24 hold cells added
+R11  ca19736  clock tree    +1.6    0        +5.8        n/a          n/a     5,151 hold cells
 ===  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
 R03, R04 and R06 in ``r03_placement_pipelined.rst``, R05 and R07 in ``r05_scan_cts_route.rst``,
-R08 to R10 in ``r08_first_full_pass.rst``. Slack at the clock tree and global
+R08 to R10 in ``r08_first_full_pass.rst``, R11 in ``r11_clock_tree.rst``. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.
