@@ -52,6 +52,7 @@ final: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(call stamps,flow/final.tcl flow/stream.py)
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
+	$(call run,$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/6_final.def $(REPORTS_DIR)/6_final.png 750 500 wires,6_image)
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.gds ;
 

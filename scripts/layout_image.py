@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_image.py
-# PNG of a placed alcor_smp DEF
+# PNG of a placed or routed alcor_smp DEF
 # ============================================================================
 
 import os
@@ -11,6 +11,7 @@ import klayout.lay as lay
 
 def_path, png_path = sys.argv[1], sys.argv[2]
 width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) > 4 else (1500, 1000)
+wires = len(sys.argv) > 5 and sys.argv[5] == "wires"
 lef_dir = os.path.join(os.environ["PLATFORM_DIR"], "lef")
 
 # ----------------------------------------------------------------------------
@@ -31,7 +32,7 @@ lefdef.lef_files = [
         "fakeram7_256x34.lef",
     )
 ]
-lefdef.produce_routing = False
+lefdef.produce_routing = wires
 lefdef.produce_special_routing = True
 
 view = lay.LayoutView()
@@ -57,6 +58,19 @@ shown = {
     "M8": ("#c08020", 1),
     "M9": ("#20a040", 1),
 }
+
+# A routed view shows the wires on M3 to M7 instead of the pins. M2 is left
+# out, because its supply rails would cover the whole core.
+if wires:
+    for name in ("M1.PIN", "M4.PIN", "M5.PIN", "M6.PIN"):
+        del shown[name]
+    shown.update({
+        "M3": ("#80a0d0", 0),
+        "M4": ("#d0a080", 0),
+        "M5": ("#a0d080", 0),
+        "M6": ("#d080c0", 0),
+        "M7": ("#e04040", 0),
+    })
 layout = view.cellview(index).layout()
 view.clear_layers()
 for layer_index in layout.layer_indexes():
