@@ -18,7 +18,7 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 
 | Target (Alcor-SMP requirements) | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | placed: WNS +9.3 ps, TNS 0 (R10, ideal clock, placement parasitics); global route: -361.3 ps on the core clock before the flow repaired on routed parasitics (R08); not yet routed | R10 flow c5b72f5; R08 flow b4a06e1 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | placed: WNS +9.3 ps, TNS 0 (R10, ideal clock); global route after repair: WNS -68.1 ps, TNS -584.8 ps, 189 ps of it clock skew on the worst path (R10); clock tree with strong unit gates: +1.6 ps, TNS 0 at the tree stage (R11); not yet signed off | R10 flow c5b72f5; R11 flow 1dbd4d1 |
 | Placed cells | about 50,000; ceiling 100,000 (locked) | 99,123 placed (R10), 100,451 synthesised (95,174 logic cells); the tree and 6,872 to 7,542 hold buffers come on top (R08, R09) | R10, R09, R08 |
 | Sizing parameter `LANES` | 8 to 16 | 16 (8 lanes: 95,597 cells, only 6 % fewer) | R01 |
 | Macros | ten SRAM macros | eight fakeregfile_128x64 banks, two fakeram7_256x34 candidate RAMs | R06 |
@@ -29,10 +29,10 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 | Port budgets | lg 400, desc 450, sl 450, res 500 ps; APB 4.5 ns | in the SDC through `at_mean_arrival`; early sign-off `sdc` passes | CI |
 | Modes | functional and scan shift | SDC for both; early sign-off `constrained` passes | CI |
 | Full scan | 16 chains, with clock gating | 16 chains of 874 or 875 flops, chain 0 from `apb_pclk` into `clk` through a lock-up latch; 54 clock gates on `scan_en`; shift simulation passes all chains | R08 |
-| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | `clk` insertion 670.6 ps, skew 162.7 ps (miss; R08 681.5 and 129.0 ps); `apb_pclk` 139.3 and 11.2 ps; macros clocked ahead of the registers | R09, R08 (`make clock-report`) |
+| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | `clk` insertion 430.6 ps (miss), skew 68.6 ps with strong unit gates and SLVT tree buffers (R11; R10 683.9 and 149.9 ps); `apb_pclk` 132.2 and 4.1 ps; macros clocked ahead of the registers | R11 flow 1dbd4d1, R10 (`make clock-report`) |
 | Outline | 1.5:1, 54 % starting utilisation | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um, 53.3 % at the floorplan; the row count is rounded up, since R09's 208.98 x 139.32 um at 54.9 % did not route globally | R10, R09 |
 | Edges | lg_, desc_ west; sl_, res_ east; apb_, scan_ north | floorplan check passes | CI |
-| Layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7 without overflow (30.7 % usage); detailed routing stopped in its second pass, 28,854 violations after the first | R08, open |
+| Layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7 without overflow after 13 extra iterations (31.0 % usage, R10); R08 detailed route left 28,854 violations after its first pass | R10, R08, open |
 | Static IR drop | 3 % per rail | not run | open |
 | Vt mix before recovery | SLVT at most 28 % of cells | SLVT 4.8 %, LVT 95.2 % (placed) | CI (`make vt-share`) |
 | Vt mix after recovery | RVT at least 30 %, setup and hold met at both corners | not run (no routed database yet) | open |
@@ -47,20 +47,20 @@ The RTL, bench, model, constraints and the flow through global routing are compl
 frozen at commit ca19736: from here on an RTL change needs a reason from a report, a review or a failing test. The
 bench passes all twelve runs. The scan, clock-tree and global-route stages ran on the full design (R08), and the
 logic checks of the sign-off passed on its netlist except the comparison with the RTL, which passes on R09,
-synthesised with the state encodings kept. Detailed routing of R08 was stopped in its second pass, and its timing
-at global route was 361 ps short, so R08 is not the database to sign off. R09's smaller core did not route
-globally; the floorplan now rounds its row count up, and R10 placed the frozen design on the R08 outline with the
-current flow. Not yet done: the repair on global-route parasitics, a routed database, GDS, the full sign-off run in
-both modes, IR drop, power, DRC and LVS, the hand-off views of a routed database and the leakage-recovery ECO. The
-block is therefore not signed off.
+synthesised with the state encodings kept. R10 placed the frozen design on the R08 outline and routed it globally
+without overflow; the repair on global-route parasitics left the core clock 68.1 ps short, mostly from clock skew.
+R11 rebuilt the clock tree with strong unit gates and SLVT buffers, which cut the skew from 149.9 to 68.6 ps and
+met setup at the tree stage; it is not routed yet. Not yet done: a clean detailed route, GDS, the full sign-off run
+in both modes, IR drop, power, DRC and LVS, the hand-off views of a routed database and the leakage-recovery ECO.
+The block is therefore not signed off.
 
 Known weaknesses:
 
 - The block is about twice the planned 50,000 cells (R01); the placed count sits just under the locked ceiling of
   100,000, and clock-tree and hold buffers take it over.
-- The core clock tree misses the specification's insertion delay and skew: every clock gate sits high in the tree
-  with a full tree below it, synthesis nests further gates inside the architectural ones, and the free registers are
-  delayed to meet the deepest branch (R08). A script that delayed early branches made it worse and was removed.
+- The core clock tree misses the specification's insertion delay by 31 ps (R11: 430.6 ps against 400). About 50 ps
+  of every latency is the port's driving cell into the root buffer, and the bins gate's branch sets the depth that
+  the other branches are padded to. R11's tree has not been routed yet.
 - The first pass of detailed routing on R08 left 28,854 violations, 60 % on M2, and a global route that kept more
   of M2 and M3 free did not clear its overflow (R09), so detailed routing at this density is the main open risk.
 - Surviving mutants, none reachable at a port: the inverted clock of one candidate RAM (every input of the macro is
