@@ -62,7 +62,15 @@ write_spef $results_dir/5_route.spef
 foreach corner $corners {
     read_spef -corner $corner $results_dir/5_route.spef
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# On R10 the stage stopped with a Tcl error after the last report below had
+# been written (an invalid command named after that report's file), so the
+# script no longer ends on a redirected report.
 foreach corner $corners {
     report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports_dir/5_route_setup_$corner.txt
     report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/5_route_hold_$corner.txt
 }
+puts "route: timing reports written"
