@@ -59,13 +59,12 @@ shown = {
     "M9": ("#20a040", 1),
 }
 
-# A routed view shows the wires on M3 to M7 instead of the pins. M2 is left
-# out, because its supply rails would cover the whole core.
+# A routed view shows the wires on M4 to M7 over the cells. M2 and M3 are
+# left out, because at this size they cover the whole core.
 if wires:
-    for name in ("M1.PIN", "M4.PIN", "M5.PIN", "M6.PIN"):
+    for name in ("M4.PIN", "M5.PIN", "M6.PIN"):
         del shown[name]
     shown.update({
-        "M3": ("#80a0d0", 0),
         "M4": ("#d0a080", 0),
         "M5": ("#a0d080", 0),
         "M6": ("#d080c0", 0),
