@@ -260,3 +260,47 @@ worst hold, flow            +10.2 ps    -7.0 ps
 
 Detailed routing started from this database with the router stopped after its
 first pass (see below).
+
+R10: detailed route and final database
+--------------------------------------
+
+The router ran two passes on 12 threads (the stage's setting of 1 counts from
+0). The first took 1 h 41 min and left 31,597 violations, the second 2 h 30
+min and left 5,289, with 28 CPU hours in all and a peak of 37.8 GB. The
+violations after the second pass, by layer:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    152      0    121      0     68      0     10      0
+    EOL                  0    260      0     91      0    115      0     36      0      9      0      6
+    Metal Spacing       53     71      0    685      0     91      0     70      0     57      0      6
+    Recheck              9    239      0    150      0     11      0      0      0      0      0      0
+    Short                0    234      8    166      1    164      2     39      0     16      2      2
+    eolKeepOut           0   1281      0    308      0    543      0    156      0     39      0     18
+
+M2 still holds 40 % of them, mostly end-of-line keep-outs. The wire length is
+758,745 um with 1,175,885 vias, and check_antennas found no violation. After
+the router the stage extracted the layout and timed it. It then stopped with a
+Tcl error after writing its database, SPEF and all four reports, which commit
+af01eb6 removed.
+
+The flow's timing on the extracted layout, worst slack per report:
+
+==========================  ==========  ==========
+Check                       SS          FF
+==========================  ==========  ==========
+setup                       -71.4 ps    +210.1 ps
+setup endpoints failing     10 shown    0
+hold                        -4.9 ps     -12.1 ps
+==========================  ==========  ==========
+
+The worst setup paths run from ``u_ingress`` (E0) into the lanes' products
+(E1) and from ``u_bin_queue.out_word[39]`` to ``u_cand_unit.a_at_count``, the
+two pairs with the largest clock skew. Hold at FF fails by up to 12.1 ps from
+the lanes into ``u_bin_queue``. The final stage placed the fillers, wrote the
+database, the netlist and the SDC, and streamed a GDS of 1,743,226 instances in
+which the two macro views stay empty (``runs/layout_routed.png``). The final
+stage and the views were run by their scripts with the make recipes' settings,
+since the clock-tree stage had changed meanwhile (R11) and make would have
+started again from the tree.
