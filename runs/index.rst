@@ -27,6 +27,7 @@ R09  ca19736  global route  n/a     n/a      n/a         not cleared  n/a     st
 R10  ca19736  placement     +9.3    0        -13.7       n/a          n/a     12,938 um2
 R10  ca19736  clock tree    -19.3   -104.3   +5.8        n/a          n/a     6,882 hold cells
 R10  ca19736  global route  -68.1   -584.8   -7.0        0            n/a     24 hold cells added
+R10  ca19736  detail route  -71.4   n/a      -12.1 (FF)  n/a          5,289   after two passes
 R11  ca19736  clock tree    +1.6    0        +5.8        n/a          n/a     5,151 hold cells
 ===  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
