@@ -70,6 +70,20 @@ The insertion delay still misses the specification's 400 ps by 31 ps. About
 root buffer. A script that removed surplus delay buffers after the tree reached
 410 ps in a trial without timing repair, and is not in the flow.
 
-Not run on R11 yet: global routing to the end, detailed routing and sign-off.
+Global routing of R11 (three threads, the global-route stage of c5b72f5) did
+not clear its overflow. Each round of 100 extra iterations ended with the
+router dropping the double spacing of one clock net and starting again:
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0__leaf__039475_
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_leaf_158_clk_bins_regs
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_59_clk
+
+The run was stopped in its fourth round. R10 had cleared the same outline
+after 13 extra iterations with 2,320 clock nets, where R11 has 1,150, so the
+overflow sits where the new tree's larger buffers and clusters meet the
+signal routing; the congestion map was not written, and the cause is not
+found. Not run on R11: detailed routing and sign-off.
 The SLVT clock cells (about 1,340) count against the RVT share of the leakage
 recovery.

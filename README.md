@@ -6,7 +6,7 @@ bins held in eight register-file macros, finds the top-k/top-p boundary, collect
 and accepts or resamples the draft tokens with a seeded xoshiro128+ generator. It runs at 1.0 GHz at the SS corner
 (0.63 V, 100 C) with an APB control port on its own 100 MHz clock. Eight instances go on the chip.
 
-![Placed layout, R10](runs/layout_placed.png)
+![Routed layout, R10 (M4 to M7)](runs/layout_routed.png)
 
 The design is **not signed off**. The table below gives every target of the Alcor-SMP requirements against the
 latest measured figure, with the commit and run behind it; the open items are listed under Status.
@@ -18,8 +18,8 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 
 | Target (Alcor-SMP requirements) | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | placed: WNS +9.3 ps, TNS 0 (R10, ideal clock); global route after repair: WNS -68.1 ps, TNS -584.8 ps, 189 ps of it clock skew on the worst path (R10); clock tree with strong unit gates: +1.6 ps, TNS 0 at the tree stage (R11); not yet signed off | R10 flow c5b72f5; R11 flow 1dbd4d1 |
-| Placed cells | about 50,000; ceiling 100,000 (locked) | 99,123 placed (R10), 100,451 synthesised (95,174 logic cells); the tree and 6,872 to 7,542 hold buffers come on top (R08, R09) | R10, R09, R08 |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | sign-off on the routed R10: setup -71.4 ps at SS on 16 endpoints (func), +143.3 ps at TT, +231.3 ps at FF; hold -4.0, -15.4 and -24.0 ps; shift mode setup -4.17 ns (one path, scan_in[0] timed against the wrong clock) and hold -153.7 ps (rst_n); R11 tree stage +1.6 ps, TNS 0, not yet routed | R10 sign-off, commit 7c4fcd2; R11 flow 1dbd4d1 |
+| Placed cells | about 50,000; ceiling 100,000 (locked) | 100,441 synthesised (95,162 logic cells, sign-off `size` passes); 111,605 placed with the tree and 6,906 hold buffers (R10) | R10 sign-off |
 | Sizing parameter `LANES` | 8 to 16 | 16 (8 lanes: 95,597 cells, only 6 % fewer) | R01 |
 | Macros | ten SRAM macros | eight fakeregfile_128x64 banks, two fakeram7_256x34 candidate RAMs | R06 |
 | Conflict-free 131,072-token row, first beat to token | at most 24,000 cycles at 16 lanes | 16,935 cycles | bench workload, this commit |
@@ -32,27 +32,27 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 | Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | `clk` insertion 430.6 ps (miss), skew 68.6 ps with strong unit gates and SLVT tree buffers (R11; R10 683.9 and 149.9 ps); `apb_pclk` 132.2 and 4.1 ps; macros clocked ahead of the registers | R11 flow 1dbd4d1, R10 (`make clock-report`) |
 | Outline | 1.5:1, 54 % starting utilisation | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um, 53.3 % at the floorplan; the row count is rounded up, since R09's 208.98 x 139.32 um at 54.9 % did not route globally | R10, R09 |
 | Edges | lg_, desc_ west; sl_, res_ east; apb_, scan_ north | floorplan check passes | CI |
-| Layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7 without overflow after 13 extra iterations (31.0 % usage, R10); R08 detailed route left 28,854 violations after its first pass | R10, R08, open |
-| Static IR drop | 3 % per rail | not run | open |
-| Vt mix before recovery | SLVT at most 28 % of cells | SLVT 4.8 %, LVT 95.2 % (placed) | CI (`make vt-share`) |
+| Layers | signals M1 to M7, power on M8 and M9 | R10 global route without overflow after 13 extra iterations (31.0 % usage); detailed route stopped after two passes with 5,289 violations (sign-off `routing`: 4,785), 40 % on M2 | R10, open |
+| Static IR drop | 3 % per rail | VDD 2.85 %, VSS 3.87 % (miss) at bank 2's macro, from the specification's bump points | R10 sign-off |
+| Power (no limit) | estimate | 85.6 mW at TT on the workload run, 52.3 mW of it in the macros' stated powers | R10 sign-off |
+| Vt mix before recovery | SLVT at most 28 % of cells | SLVT 6.8 %, LVT 93.2 % (routed R10, `make vt-share`) | R10 |
 | Vt mix after recovery | RVT at least 30 %, setup and hold met at both corners | not run (no routed database yet) | open |
 | Coverage | 90 % of lines and branches | 100 % lines, 99.4 % branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI |
-| Netlist against RTL | sign-off `equiv`, `rtl`, `gatesim` | R09 (state encodings kept): rtl and equiv pass, 150 of 43,592 rtl points (lane multipliers) on 20,000 random cycles; R08: gatesim 24 of 24, structure and crossings pass, rtl failed on the recoded state machines | R09, R08 (`--only` on the tree and global-route databases) |
-| DRC, LVS, antennas | clean | not run | open |
+| Netlist against RTL | sign-off `equiv`, `rtl`, `gatesim` | all three pass on the routed R10 netlist; 144 of 43,592 rtl points (lane multipliers) rest on 20,000 random cycles | R10 sign-off |
+| DRC, LVS, antennas | clean | DRC 262 markers in 10 judged rules (66 of 330 windows), LVS 266 shorts, both left by the router; no antenna rules in the kit | R10 sign-off, open |
 
 ## Status
 
-The RTL, bench, model, constraints and the flow through global routing are complete at full size, and the RTL is
-frozen at commit ca19736: from here on an RTL change needs a reason from a report, a review or a failing test. The
-bench passes all twelve runs. The scan, clock-tree and global-route stages ran on the full design (R08), and the
-logic checks of the sign-off passed on its netlist except the comparison with the RTL, which passes on R09,
-synthesised with the state encodings kept. R10 placed the frozen design on the R08 outline and routed it globally
-without overflow; the repair on global-route parasitics left the core clock 68.1 ps short, mostly from clock skew.
-R11 rebuilt the clock tree with strong unit gates and SLVT buffers, which cut the skew from 149.9 to 68.6 ps and
-met setup at the tree stage; it is not routed yet. Not yet done: a clean detailed route, GDS, the full sign-off run
-in both modes, IR drop, power, DRC and LVS, the hand-off views of a routed database and the leakage-recovery ECO.
-The block is therefore not signed off.
+The RTL, bench, model, constraints and the flow from synthesis to the hand-off views are complete at full size,
+and the RTL is frozen at commit ca19736: from here on an RTL change needs a reason from a report, a review or a
+failing test. R10 took the frozen design through every stage to a GDS, the views and a whole sign-off run in both
+modes (runs/r10_signoff.rst): 20 checks pass, and routing, ir, drc, lvs, slack, clocks, electrical and sdc fail,
+each listed in `signoff/pending` with its figure and cause. The detailed route was stopped after two passes with
+5,289 violations. R11 rebuilt the clock tree with strong unit gates and SLVT buffers, which cut the register skew
+from 149.9 to 68.6 ps and met setup at the tree stage, but its global route did not clear its overflow in three
+rounds of extra iterations and was stopped. Not yet done: a clean route, timing closure in both modes, the IR drop
+on VSS, and the leakage-recovery ECO. The block is therefore not signed off.
 
 Known weaknesses:
 
@@ -61,8 +61,15 @@ Known weaknesses:
 - The core clock tree misses the specification's insertion delay by 31 ps (R11: 430.6 ps against 400). About 50 ps
   of every latency is the port's driving cell into the root buffer, and the bins gate's branch sets the depth that
   the other branches are padded to. R11's tree has not been routed yet.
-- The first pass of detailed routing on R08 left 28,854 violations, 60 % on M2, and a global route that kept more
-  of M2 and M3 free did not clear its overflow (R09), so detailed routing at this density is the main open risk.
+- Detailed routing at this density is the main open risk: R10's router left 31,597 violations after its first
+  pass and 5,289 after its second (4 h 11 min on 12 threads, 37.8 GB), 40 % of them on M2.
+- The shift SDC times `scan_in[0]` against `clk`, although chain 0 starts on `apb_pclk` (shift setup -4.17 ns in
+  R10), and the flow repairs hold only in the functional mode, so `rst_n` misses hold in shift by 153.7 ps.
+- The flow buffers no APB input, so 30 APB ports reach logic directly (sign-off `electrical`), and the sign-off
+  configuration gives no functional budget for the scan ports (`sdc`).
+- VSS drops 3.87 % at bank 2's macro against the 3 % limit; VDD drops 2.85 % (R10).
+- R11's global route did not converge: each round of 100 extra iterations ended by dropping the double spacing of
+  one clock net (GRT-0273). The cause is not found yet.
 - Surviving mutants, none reachable at a port: the inverted clock of one candidate RAM (every input of the macro is
   held for the whole cycle); bit 4 of the status crossing's start-up count (a wait of 48 instead of 64 cycles still
   exceeds the APB synchroniser delay); the candidate unit's draft enable loaded on the inverted start (it holds the same
