@@ -81,9 +81,8 @@ router dropping the double spacing of one clock net and starting again:
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_59_clk
 
 The run was stopped in its fourth round. R10 had cleared the same outline
-after 13 extra iterations with 2,320 clock nets, where R11 has 1,150, so the
-overflow sits where the new tree's larger buffers and clusters meet the
-signal routing; the congestion map was not written, and the cause is not
-found. Not run on R11: detailed routing and sign-off.
+after 13 extra iterations with 2,320 clock nets, where R11 has 1,150. The
+congestion map was not written, and the cause is not found yet. Not run on
+R11: detailed routing and sign-off.
 The SLVT clock cells (about 1,340) count against the RVT share of the leakage
 recovery.
