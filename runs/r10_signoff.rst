@@ -87,3 +87,29 @@ The record check compared nothing, as this run wrote the first
 ``runs/signoff.csv``. The DRC deck ran on 66 of the 330 windows, and 32,823
 markers in 17 rules that stock blocks also break were not judged. Power and IR
 drop rest on the macros' stated powers, so both are estimates.
+
+Own checks
+----------
+
+The project's own checks ran on the same database with the commands of
+``make signoff``. The table below gives their results.
+
+=============  ======  ====================================================
+Check          Result  Figure
+=============  ======  ====================================================
+clock report   fail    clk insertion 686.7 ps, skew 149.6 ps (400, 100)
+scan shift     pass    16 chains of 873 or 874 flops, 0 wrong bits
+Vt share       pass    LVT 93.2 %, SLVT 6.8 %, RVT 0 % of 111,605 cells
+floorplan      pass    32 of 32
+four-state     pass    no control output unknown after reset
+crossings      pass    crossing stability bench
+east latency   pass    exactly 5 cycles
+=============  ======  ====================================================
+
+From the scan shift simulation of the final netlist:
+
+::
+
+    chain  0  length  874  bits checked  3223  wrong     0
+    chain 15  length  874  bits checked  3223  wrong     0
+    SCAN SHIFT PASS
