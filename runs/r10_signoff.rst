@@ -91,8 +91,10 @@ drop rest on the macros' stated powers, so both are estimates.
 Own checks
 ----------
 
-The project's own checks ran on the same database with the commands of
-``make signoff``. The table below gives their results.
+The project's own checks ran on the same build with the commands of
+``make signoff``; the floorplan check reads its placed database, and the
+four-state, crossing and east-latency checks simulate the RTL. The table
+below gives their results.
 
 =============  ======  ====================================================
 Check          Result  Figure
