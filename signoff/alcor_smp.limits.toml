@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 cells
+cells = 100000                      # planned size at synthesis; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -82,3 +82,9 @@ load_ff = 4
 figure = "row_cycles_at_16_lanes"
 value = "bench_row_cycles * bench_lanes / 16"
 max = 24000
+
+# Outline: the die that 54% starting utilisation gives the frozen netlist,
+# 1.5 times as wide as tall, with the row count rounded up to the macro grid
+[[goal]]
+figure = "die_area_um2"
+max = 31600
