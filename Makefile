@@ -44,7 +44,7 @@ $(STAMP_DIR)/%.md5: FORCE
 # Run a tool into its log, and show the end of the log when it fails.
 run = $(1) > $(LOGS_DIR)/$(2).log 2>&1 || { tail -n 40 $(LOGS_DIR)/$(2).log; exit 1; }
 
-.PHONY: flow synth floorplan place check-floorplan clean
+.PHONY: flow synth floorplan global-place place check-floorplan clean
 
 flow: place
 
@@ -78,7 +78,12 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call stamps,flow/
 
 place: $(BUILD_DIR)/3_place.odb
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(call stamps,flow/place.tcl constraints/alcor_smp_func.sdc)
+global-place: $(BUILD_DIR)/3_1_global_place.odb
+
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_floorplan.odb $(call stamps,flow/global_place.tcl flow/settings.tcl constraints/alcor_smp_func.sdc)
+	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global_place.odb $(call stamps,flow/place.tcl constraints/alcor_smp_func.sdc)
 	$(call run,$(OPENROAD) flow/place.tcl,3_place)
 	$(call run,$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/3_place.def $(REPORTS_DIR)/3_place.png,3_image)
 	@cat $(REPORTS_DIR)/3_place_summary.txt
@@ -114,6 +119,15 @@ vt-share:
 
 clock-report:
 	CLOCK_DB=$(CLOCK_DB) openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Eight-lane workload
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-lanes8
+
+bench-lanes8:
+	scripts/bench_lanes.sh 8 workload
 
 # ----------------------------------------------------------------------------
 # Test suite

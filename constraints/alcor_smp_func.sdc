@@ -119,8 +119,13 @@ set reset_pins [get_ports {rst_n apb_presetn}]
 
 # Reset pins are asynchronous, so their paths are bounded to one core period
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins -to [all_registers -data_pins]
-# An asynchronous reset pin has no hold relation to either clock
-set_false_path -hold -from $reset_pins -to [all_registers -data_pins]
+
+# An asynchronous reset pin has no hold relation to either clock. Shift mode
+# times both pins as test inputs, so the flow keeps their hold checks and
+# repairs them here.
+if {![info exists ::flow_scan_free]} {
+    set_false_path -hold -from $reset_pins -to [all_registers -data_pins]
+}
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -50,8 +50,11 @@ foreach macro {fakeregfile_128x64 fakeram7_256x34} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Chain 0 starts with the APB flops, so scan_in[0] belongs to apb_pclk.
 set core_inputs [get_ports {rst_n lg_valid lg_data[*] lg_pmask[*] lg_last desc_valid desc_data[*] desc_last
-                            sl_ready res_ready scan_en scan_mode scan_in[*]}]
+                            sl_ready res_ready scan_en scan_mode scan_in[15] scan_in[14] scan_in[13]
+                            scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6]
+                            scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set core_outputs [get_ports {lg_ready desc_ready sl_valid sl_data[*] sl_last res_valid res_data[*] scan_out[*]}]
 set_input_delay  {*}$core -max 4500 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
@@ -64,7 +67,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 
 set apb [at_mean_arrival apb_pclk]
 
-set apb_inputs  [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_inputs  [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[0]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay  {*}$apb -max 4500 $apb_inputs
 set_input_delay  {*}$apb -min 0    $apb_inputs

@@ -796,6 +796,25 @@ chains are as follows.
 * In ``shift`` mode the SDC holds ``scan_en`` and ``scan_mode`` at 1, and
   both clocks run at 10.000 ns. In ``func`` mode both are 0.
 
+The scan ports carry no traffic in ``func`` mode, but the functional SDC still
+times them, so they have a budget of their own there. It is half the core
+period, as for the ``res_`` interface, which leaves the other half to the top
+level. ``scan_in[0]`` feeds the APB flops at the head of chain 0 and takes the
+APB budget instead. The budgets in ``func`` mode are as follows, each counted
+from the mean clock arrival at the registers.
+
+==========================  ============  ==========================
+Ports                       Clock         Input or output budget
+==========================  ============  ==========================
+``scan_in[0]``              ``apb_pclk``  0 to 4.5 ns
+``scan_in[1]`` to ``[15]``  ``clk``       0 to 0.5 ns
+``scan_out[0]`` to ``[15]`` ``clk``       0 to 0.5 ns
+``scan_en``, ``scan_mode``  ``clk``       0 to 0.5 ns
+==========================  ============  ==========================
+
+In ``shift`` mode every port has 4.5 ns of its 10 ns period, and each scan port
+is timed against the clock of the flop at its end of the chain.
+
 Floorplan
 =========
 
@@ -823,41 +842,49 @@ standard cells (run R04), so the core is (13,028 + 2,997) / 0.54 = 29,680 um2,
 212.22 x 141.48 um, with the row count held at 4 modulo 8 so that macros flush
 with both core edges keep their pins on track. The die adds a 2.16 um margin on
 every side (216.54 x 145.80 um). The floorplan script derives the band widths
-from the per-unit areas of the synthesis report, as listed below for run R04.
+from the per-unit areas of the synthesis report, scaled to the netlist's cell
+area, as listed below for run R12.
 
 ================  ==================  ===================  ======================
 Band              Synthesised area    Target density       x range (um)
 ================  ==================  ===================  ======================
-west              2,615.9 um2         0.645                2.16 to 30.83
-centre            4,848.2 um2         0.36                 30.83 to 146.66
-east              5,563.9 um2         0.645                146.66 to 214.38
-core (W x H)      13,027.9 um2        0.54                 212.22 x 141.48
+west              2,622.0 um2         0.497                2.16 to 39.42
+centre            4,857.8 um2         0.497                39.42 to 129.11
+east              5,519.5 um2         0.497                129.11 to 214.38
+core (W x H)      12,999.3 um2        0.533                212.22 x 141.48
 ================  ==================  ===================  ======================
 
 Bands
 -----
 
-The floorplan follows the data flow from west to east in three bands. Their
-widths come from the synthesised area of the units in each band at the band's
-target density, and they are not thirds.
+The floorplan follows the data flow from west to east in three bands. Every
+band is sized for the same density, the cell area over the core area that the
+macros and their halos leave free: 12,999.3 / 26,151 = 0.497. A band's width is
+its cells' area at that density, plus the macros it holds, over the core
+height. The bands are therefore not thirds.
 
 * West band. The ``lg_`` and ``desc_`` pins and input registers, the scale
   lanes in pin order with lane 0 at the south, the bin queue and each lane's
   bin and EXP_UP lookup.
 * Centre band. Four banks along the north edge and four along the south edge,
   with the steering, the merge trees and the E3 register in the channel
-  between the two rows. This is the most congested region and has the lowest
-  target density.
+  between the two rows.
 * East band. The candidate macros against the north and south edges, the
   candidate unit, scan unit and sampler between them, the egress FIFO, and the
   E4 and E5 and ``res_`` output registers at the east edge.
 
-The centre band is sized from the channel. With the banks flush with the core
-edges, the channel is 112.8 - 2 x 33.6 = 45.6 um tall. Its logic is estimated
-at 1,500 to 2,000 um2, which at a density of 40% needs 82 to 110 um of width.
-Each bank row needs 4 x (8.36 + 8) = 65.4 um including the pockets, so the
-rows fit in that width. The west and east bands share the remaining 59 to 87
-um in proportion to their synthesised area.
+Runs up to R11 held the centre band to a density of 0.36, on the expectation
+that the steering and merge trees in the channel would be the most congested
+logic, and capped the channel at 0.55 during global placement. The channel
+then stayed sparse while the west and east bands packed, and those bands held
+4,166 of the 5,289 violations that R10's router left, 1,792 of them in the
+south-west corner where the ``lg_`` pins were bunched. One density for every
+band, one target density for global placement and pins spread along their
+whole edge remove both causes.
+
+The channel between the bank rows is 141.48 - 2 x 33.6 = 74.3 um tall. Each
+bank row needs 4 x (8.36 + 8) = 65.4 um of width including the pockets, so the
+rows fit in the centre band's 89.7 um.
 
 Macro placement
 ---------------
@@ -882,17 +909,22 @@ The pins are placed by edge as follows.
 ======  ========================================  ======  ====================
 Edge    Ports                                     Count   Layers
 ======  ========================================  ======  ====================
-west    ``lg_`` in lane order from the south,     342     M4, M6
+west    ``lg_`` in lane order from the south,     342     M4
         then ``desc_``
-east    ``sl_`` in lane order from the south,     293     M4, M6
+east    ``sl_`` in lane order from the south,     293     M4
         then ``res_``
 north   ``clk`` and ``rst_n`` at the centre,      119     M5
         ``apb_`` near the APB registers,
         ``scan_`` spread along the edge
 ======  ========================================  ======  ====================
 
-Signals route on M2 to M7. The clock tree uses M5 and above with double
-spacing.
+The west and east pins are spread evenly from 2 um above the core's south edge
+to 2 um below its north edge, about 0.40 um apart on the west edge and 0.47 um
+on the east, each on the nearest M4 track. The architecture allows M6 on both
+edges too, and it is left free.
+
+Signals route on M2 to M7. The clock tree uses M5 and above, with double
+spacing on its trunk, the nets that drive only clock buffers and gates.
 
 Power grid
 ----------

@@ -18,6 +18,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 set block [ord::get_db_block]
 
@@ -185,7 +186,13 @@ repair_design
 # margin of 10 ps covers the gap between placement estimates and routing.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_iterations $repair_iterations
+
+# The LVT delay cells give several times the delay of a buffer for their
+# area, so hold repair alone may use them. R10 took 6,882 hold buffers
+# without them.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
 # Detailed placement

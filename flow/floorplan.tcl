@@ -96,9 +96,11 @@ set bank_blocked [expr {8 * ($bank_width + 2 * $macro_halo) * ($bank_height + $m
 set cand_blocked [expr {2 * ($cand_width + 2 * $macro_halo) * ($cand_height + $macro_halo)}]
 set free_area    [expr {$core_width * $core_height - $bank_blocked - $cand_blocked}]
 
-# The centre channel is the most congested region, so it is held to a lower
-# density and the two outer bands share the rest of the free area.
-set centre_free  [expr {[dict get $band_area centre] / $centre_density}]
+# Every band is sized for the same density. R10's centre band, sized for
+# 0.36, stayed sparse while the outer bands packed and held 78 % of the
+# router's violations.
+set band_density [expr {$cell_area / $free_area}]
+set centre_free  [expr {[dict get $band_area centre] / $band_density}]
 set outer_free   [expr {$free_area - $centre_free}]
 set west_share   [expr {[dict get $band_area west] / ([dict get $band_area west] + [dict get $band_area east])}]
 set west_width   [expr {$outer_free * $west_share / $core_height}]
@@ -212,9 +214,25 @@ foreach bus {apb_pwdata apb_prdata} {
 }
 lappend apb_pins apb_pready apb_pslverr
 
+# The west and east pins are spread evenly along their whole edge, lane 0 at
+# the south. Packed into the southern quarter, as the pin placer's groups put
+# them, they left 1,792 of R10's 5,289 router violations in one corner.
+proc spread_pins {pins x layer y0 y1} {
+    set track_offset 0.012
+    set track_pitch  0.048
+    set step [expr {($y1 - $y0) / ([llength $pins] - 1)}]
+    set index 0
+    foreach pin $pins {
+        set y [expr {$y0 + $index * $step}]
+        set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size {0.084 0.024} -force_to_die_boundary
+        incr index
+    }
+}
+spread_pins $west_pins 0           M4 [expr {$core_y0 + 2}] [expr {$core_y1 - 2}]
+spread_pins $east_pins $die_width  M4 [expr {$core_y0 + 2}] [expr {$core_y1 - 2}]
+
 set pin_side [dict create west left east right north top]
-set_io_pin_constraint -region "[dict get $pin_side [dict get $pin_edges lg_]]:*" -group -order -pin_names $west_pins
-set_io_pin_constraint -region "[dict get $pin_side [dict get $pin_edges sl_]]:*" -group -order -pin_names $east_pins
 set_io_pin_constraint -region "[dict get $pin_side [dict get $pin_edges apb_]]:[expr {$core_x0 + 2}]-[expr {$west_x1 - 2}]" \
     -group -order -pin_names $apb_pins
 

@@ -20,6 +20,7 @@ set_false_path -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 set tech  [ord::get_db_tech]
 
@@ -43,10 +44,10 @@ set_global_routing_layer_adjustment M4-M7 0.20
 # Clock spacing rule
 # ----------------------------------------------------------------------------
 
-# Double spacing goes on every clock net that drives a buffer, an inverter or
-# a clock gate. That is every trunk, and also each leaf net on which the tree
-# builder left a dummy load for balance. Leaf nets that reach only registers
-# and macros are left at normal spacing.
+# Double spacing goes on the trunk only: nets whose every load is a clock
+# buffer, inverter or gate. A leaf net that reaches registers or macros keeps
+# normal spacing, because R11's global route could not keep the rule on them
+# and dropped it net by net (GRT-0273).
 set clock_spacing {}
 foreach layer {M5 M6 M7} {
     lappend clock_spacing $layer [expr {2.0 * [[$tech findLayer $layer] getSpacing] / [$tech getDbUnitsPerMicron]}]
@@ -61,10 +62,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set trunk 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            set trunk 1
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|ICG|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 0
             break
         }
+        set trunk 1
     }
     if {$trunk} {
         $net setNonDefaultRule $rule
@@ -107,8 +110,15 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent -max_iterations $repair_iterations
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 20
+# Both repairs keep a margin here for the detours of detailed routing, which
+# cost R10 3 ps of setup and 17 ps of hold at FF.
+set route_setup_margin 10
+set route_hold_margin  15
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns $repair_tns_percent \
+    -max_iterations $repair_iterations
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations -max_buffer_percent 20
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven placement and repair of alcor_smp
+# Placement repair and legalisation of alcor_smp
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -8,7 +8,7 @@ set skip_lef 1
 source $flow_dir/setup.tcl
 source $flow_dir/settings.tcl
 
-read_db $results_dir/2_floorplan.odb
+read_db $results_dir/3_1_global_place.odb
 
 set flow_scan_free 1
 read_sdc $flow_dir/../constraints/alcor_smp_func.sdc
@@ -19,48 +19,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # RVT is kept for the leakage recovery, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 
-# ----------------------------------------------------------------------------
-# Centre channel
-# ----------------------------------------------------------------------------
-
-# A partial blockage caps the density of the channel between the bank rows,
-# because the steering and merge trees there are the most congested logic of
-# the block. The pockets beside the banks keep the core density.
-set block  [ord::get_db_block]
-set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set north  {}
-set south  {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    set box [$inst getBBox]
-    if {[$box yMin] > $middle} {
-        lappend north [$box yMin]
-    } else {
-        lappend south [$box yMax]
-    }
-}
-set halo       [ord::microns_to_dbu $macro_halo]
-set channel_x0 [ord::microns_to_dbu [[odb::dbDoubleProperty_find $block west_band_x1] getValue]]
-set channel_x1 [ord::microns_to_dbu [[odb::dbDoubleProperty_find $block centre_band_x1] getValue]]
-set channel_y0 [expr {[tcl::mathfunc::max {*}$south] + $halo}]
-set channel_y1 [expr {[tcl::mathfunc::min {*}$north] - $halo}]
-set channel    [odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1]
-$channel setMaxDensity [expr {100.0 * $channel_density}]
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-
-# The detailed placer treats any blockage as unusable rows, so the channel
-# cap is lifted once the cells have their global positions.
-odb::dbBlockage_destroy $channel
-
-# Synthesis leaves one tie cell for each level, so each load gets its own
-# beside it before the electrical repair.
-repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
-repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Electrical and timing repair

@@ -29,17 +29,11 @@ if {![grt::have_routes]} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router counts its passes from 0 and stops after the one given here, so
-# 1 gives two passes. The first pass of R08 took 1 h 48 min on 12 threads and
-# left 28,854 violations, and its second was slower still, so the first full
-# pass stops there. The violations left are reported here and judged by
-# sign-off.
-set route_end_iteration 1
-
+# The router runs to convergence. Its result depends on the thread count,
+# which make pins for this stage.
 detailed_route \
     -output_drc            $reports_dir/5_route_drc.rpt \
     -drc_report_iter_step  5 \
-    -droute_end_iter       $route_end_iteration \
     -verbose               1
 
 # Violations left by the router are reported here and judged by the

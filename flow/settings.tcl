@@ -13,7 +13,6 @@ set core_margin     2.16
 set pocket_width    8.0
 set macro_halo      1.08
 set tap_distance    25
-set centre_density  0.36
 
 # Units by band, west to east. The top module's own glue goes to the centre.
 set band_units {
@@ -43,8 +42,7 @@ set side_layers {
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.58
-set channel_density    0.55
+set place_density      0.70
 set repair_tns_percent 20
 set repair_iterations  300
 set signal_layers      {M2 M7}

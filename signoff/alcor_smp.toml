@@ -39,6 +39,23 @@ name  = "fakeram7_256x34"
 model = ["rtl/macros/fakeram7_256x34.v"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the scan ports in the functional mode
+# ----------------------------------------------------------------------------
+
+# The specification's Scan section derives these. Chain 0 starts on the APB
+# flops, so scan_in[0] has the APB budget and comes before the general entry.
+[[timing.port]]
+name      = "scan_in[0]"
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ----------------------------------------------------------------------------
 # Port budgets in scan shift
 # ----------------------------------------------------------------------------
 
