@@ -159,3 +159,91 @@ covers each.
        waits 64 cycles after its reset before it sends a status word.
      - crossing stability check (400 random one-sided resets), runs core_reset
        and apb_reset
+
+Floorplan of R12
+================
+
+The floorplan was redesigned for R12 after R10's detailed route: one density
+for every band, no cap on the centre channel, routability-driven global
+placement and the west, east and APB pins spread along their edges. The
+changed Floorplan chapter and the scan-port budgets were reviewed against the
+Alcor-SMP requirements by recomputing their figures and measuring the
+floorplan database of R12. The findings are listed below with the run or check
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FP-1
+     - The steering (3,717 um2) needs 7,479 um2 at the common density of 0.497,
+       but the channel between the bank rows has 6,469 um2 of rows. The
+       channel becomes the densest region, which the plan expected to be the
+       most congested.
+     - high
+     - None yet. R10's channel, held to 0.55 during global placement, had
+       fewer router violations than the packed outer bands. R12 judges the
+       common density by the global-route congestion of the channel against
+       the outer bands, and a channel cap returns if the channel congests.
+     - R12 global route (congestion by region)
+   * - FP-2
+     - Banks 2, 3, 6 and 7 had no M7 strap of either rail over them and banks
+       1 and 5 none of VSS, and the north VSS bumps reached the grid through
+       no nearby M8 crossing. This is the geometry of R10's VSS drop of 3.87 %
+       at bank 2.
+     - high
+     - M7 at a 10.8 um pitch and M8 at 10 um. The same analysis on R10's
+       placement with the grid rebuilt gave VDD 1.38 % and VSS 1.60 %.
+     - sign-off ``ir`` on R12
+   * - FP-3
+     - Core M5 straps and their via stacks stand 1.5 to 4.0 um in front of
+       every bank pin edge, on the straight M4 escape of about a third of the
+       208 pins of each bank.
+     - medium
+     - None in R12. The router's violations near the pin edges decide whether
+       the straps move.
+     - R12 detailed route (violations within 4 um of each pin edge)
+   * - FP-4
+     - The bands are not enforced by regions, so the specification's band
+       lists and pocket contents were area bookkeeping only.
+     - medium
+     - The specification now says that the bands size the outline and place
+       the macros and that the placer decides the rest.
+     - specification, Floorplan
+   * - FP-5
+     - Global placement has 3.7 % of headroom between its padded utilisation
+       (67.5 %) and its target of 0.70, so routability-driven inflation raises
+       the target instead of spreading cells.
+     - medium
+     - None in R12, which judges the effect at global route.
+     - R12 global placement log and global route
+   * - FP-6
+     - The 83 APB pins were packed into 7.9 um of the north edge at 0.096 um
+       pitch, as R10's west pins had been.
+     - low
+     - They are spread over the north edge of the west band at about 0.40 um.
+     - floorplan check on R12, R12 detailed route
+   * - FP-7
+     - The die has 28.5 um2 of margin to its goal of 31,600 um2. A netlist 1.7 %
+       larger moves the core to the next row step and the die to 32,519 um2.
+     - low
+     - The margin is stated in the specification. The RTL is frozen.
+     - sign-off goal ``die_area_um2``
+   * - FP-8
+     - Four figures of the Floorplan chapter were wrong or mixed runs: the core
+       area, the core's density given as a target, the bank row width without
+       halos, and the pocket width with its halo.
+     - low
+     - Corrected.
+     - specification, Floorplan
+   * - FP-9
+     - The scan-port budget table gave ``scan_en`` and ``scan_mode`` a budget
+       that no mode applies, since both are held by case analysis.
+     - low
+     - Both are listed as static.
+     - specification, Scan

@@ -809,7 +809,7 @@ Ports                       Clock         Input or output budget
 ``scan_in[0]``              ``apb_pclk``  0 to 4.5 ns
 ``scan_in[1]`` to ``[15]``  ``clk``       0 to 0.5 ns
 ``scan_out[0]`` to ``[15]`` ``clk``       0 to 0.5 ns
-``scan_en``, ``scan_mode``  ``clk``       0 to 0.5 ns
+``scan_en``, ``scan_mode``  ``clk``       static, held at 0
 ==========================  ============  ==========================
 
 In ``shift`` mode every port has 4.5 ns of its 10 ns period, and each scan port
@@ -837,16 +837,20 @@ core area                         (7,300 + 2,997) / 0.54 = about 19,070 um2
 core height, width                sqrt(19,070 / 1.5) = 112.8 um, 169.1 um
 ================================  ===========================================
 
-The synthesised design is about 1.8 times the estimate: 13,028 um2 of
-standard cells (run R04), so the core is (13,028 + 2,997) / 0.54 = 29,680 um2,
-212.22 x 141.48 um, with the row count held at 4 modulo 8 so that macros flush
-with both core edges keep their pins on track. The die adds a 2.16 um margin on
-every side (216.54 x 145.80 um). The floorplan script derives the band widths
+The synthesised design is about 1.8 times the estimate: 12,999.3 um2 of
+standard cells in the frozen netlist, so the core needs (12,999.3 + 2,997.3) /
+0.54 = 29,623 um2. The row count is rounded up and held at 4 modulo 8, so that
+macros flush with both core edges keep their pins on track, which gives 524
+rows and a core of 212.22 x 141.48 um (30,025 um2, 0.533 at the start). The die
+adds a 2.16 um margin on every side (216.54 x 145.80 um, 31,572 um2 against the
+goal of at most 31,600 um2). The 524 rows hold up to 13,216 um2 of cells at
+0.54, so the netlist has 217 um2 (1.7 %) of margin before the next row step,
+which would give a die of 32,519 um2 and miss the goal. The floorplan script derives the band widths
 from the per-unit areas of the synthesis report, scaled to the netlist's cell
 area, as listed below for run R12.
 
 ================  ==================  ===================  ======================
-Band              Synthesised area    Target density       x range (um)
+Band              Synthesised area    Density              x range (um)
 ================  ==================  ===================  ======================
 west              2,622.0 um2         0.497                2.16 to 39.42
 centre            4,857.8 um2         0.497                39.42 to 129.11
@@ -883,8 +887,14 @@ band, one target density for global placement and pins spread along their
 whole edge remove both causes.
 
 The channel between the bank rows is 141.48 - 2 x 33.6 = 74.3 um tall. Each
-bank row needs 4 x (8.36 + 8) = 65.4 um of width including the pockets, so the
-rows fit in the centre band's 89.7 um.
+bank row needs 4 x (8 + 8.36 + 1.08) = 69.8 um of width including the pockets
+and halos, so the rows fit in the centre band's 89.7 um.
+
+The bands size the outline and place the macros. No region or fence holds a
+unit inside its band, so the placer decides where each cell goes. The channel
+holds most of the steering (3,717 um2), which at the common density needs more
+area than the channel's 6,469 um2 of rows, so part of it runs into the
+pockets, and the channel is the densest part of the core.
 
 Macro placement
 ---------------
@@ -894,7 +904,9 @@ height. The banks of the north row are placed in MX and those of the south row
 in R0, flush with the core edge, so that both rows mirror each other about the
 channel. Each bank has a pocket about 8 um wide at
 its pin edge that holds its read-modify-write stages and its hold buffers, and
-no other macro or band logic. Banks 0 to 3 form the north row and banks 4 to 7
+no other macro or band logic. The pocket counts from the macro edge and
+includes the 1.08 um halo, so the pockets of banks 0 and 4 have 6.92 um of
+rows. Banks 0 to 3 form the north row and banks 4 to 7
 the south row, ordered from west to east. The candidate macros stand at the west edge of
 the east band, u_cand[0] in R180 against the north edge and u_cand[1] in MY
 against the south edge, so that their pins face east towards the candidate

@@ -214,27 +214,29 @@ foreach bus {apb_pwdata apb_prdata} {
 }
 lappend apb_pins apb_pready apb_pslverr
 
-# The west and east pins are spread evenly along their whole edge, lane 0 at
-# the south. Packed into the southern quarter, as the pin placer's groups put
-# them, they left 1,792 of R10's 5,289 router violations in one corner.
-proc spread_pins {pins x layer y0 y1} {
+# The west, east and APB pins are spread evenly along their stretch of edge,
+# lane 0 at the south. Packed at the pin placer's minimum pitch, R10's west
+# pins left 1,792 of the router's 5,289 violations in one corner.
+proc spread_pins {pins edge layer from to} {
+    global die_width die_height
     set track_offset 0.012
     set track_pitch  0.048
-    set step [expr {($y1 - $y0) / ([llength $pins] - 1)}]
+    set step [expr {($to - $from) / ([llength $pins] - 1)}]
     set index 0
     foreach pin $pins {
-        set y [expr {$y0 + $index * $step}]
-        set y [expr {$track_offset + round(($y - $track_offset) / $track_pitch) * $track_pitch}]
-        place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size {0.084 0.024} -force_to_die_boundary
+        set along [expr {$from + $index * $step}]
+        set along [expr {$track_offset + round(($along - $track_offset) / $track_pitch) * $track_pitch}]
+        switch $edge {
+            west  { place_pin -pin_name $pin -layer $layer -location [list 0 $along] -pin_size {0.084 0.024} -force_to_die_boundary }
+            east  { place_pin -pin_name $pin -layer $layer -location [list $die_width $along] -pin_size {0.084 0.024} -force_to_die_boundary }
+            north { place_pin -pin_name $pin -layer $layer -location [list $along $die_height] -pin_size {0.024 0.192} -force_to_die_boundary }
+        }
         incr index
     }
 }
-spread_pins $west_pins 0           M4 [expr {$core_y0 + 2}] [expr {$core_y1 - 2}]
-spread_pins $east_pins $die_width  M4 [expr {$core_y0 + 2}] [expr {$core_y1 - 2}]
-
-set pin_side [dict create west left east right north top]
-set_io_pin_constraint -region "[dict get $pin_side [dict get $pin_edges apb_]]:[expr {$core_x0 + 2}]-[expr {$west_x1 - 2}]" \
-    -group -order -pin_names $apb_pins
+spread_pins $west_pins west  M4 [expr {$core_y0 + 2}] [expr {$core_y1 - 2}]
+spread_pins $east_pins east  M4 [expr {$core_y0 + 2}] [expr {$core_y1 - 2}]
+spread_pins $apb_pins  north M5 [expr {$core_x0 + 2}] [expr {$west_x1 - 2}]
 
 # Clock and reset enter at the centre of the north edge. The scan pins are
 # spread over the north edge east of the APB group.
