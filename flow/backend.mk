@@ -5,7 +5,7 @@
 
 VIEW_CORNERS := ss tt ff
 
-.PHONY: scan cts global-route route final views scan-shift
+.PHONY: scan cts global-route route route-eco final views scan-shift
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -44,13 +44,20 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamps,flow/global_route
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamps,flow/route.tcl)
 	$(call run,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl,5_route)
 
+# The last timing misses are repaired on the extracted routed database, and
+# only the nets that the repair touches are routed again.
+route-eco: $(BUILD_DIR)/5_2_route_eco.odb
+
+$(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl)
+	$(call run,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_eco.tcl,5_2_route_eco)
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
 final: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(call stamps,flow/final.tcl flow/stream.py)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_2_route_eco.odb $(call stamps,flow/final.tcl flow/stream.py)
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 	$(call run,$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/6_final.def $(REPORTS_DIR)/6_final.png 750 500 wires,6_image)
 
