@@ -92,8 +92,11 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global_place.odb $(call stamps,flow/p
 # Checks
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+PLACED_ODB   ?= $(BUILD_DIR)/3_place.odb
+PLACED_STAGE ?= place
+
+check-floorplan: $(PLACED_ODB)
+	PLACED_ODB=$(PLACED_ODB) PLACED_STAGE=$(PLACED_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -65,4 +65,12 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 
+# ----------------------------------------------------------------------------
+# Constraint check
+# ----------------------------------------------------------------------------
+
+sta::redirect_file_begin $reports_dir/3_1_global_place_check_setup.txt
+check_setup -verbose
+sta::redirect_file_end
+
 write_db $results_dir/3_1_global_place.odb

@@ -7,10 +7,15 @@ set script_dir  [file dirname [file normalize [info script]]]
 set results_dir $::env(RESULTS_DIR)
 set floorplan   [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$results_dir/2_floorplan.odb"}]
 set placed      [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$results_dir/3_place.odb"}]
+set stage       [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "place"}]
+if {$stage ni {place global_place}} {
+    error "check_floorplan: PLACED_STAGE is $stage, not place or global_place"
+}
 source $script_dir/../flow/settings.tcl
 
-set passed 0
-set failed 0
+set passed     0
+set failed     0
+set not_judged 0
 
 proc judge {name ok detail} {
     global passed failed
@@ -256,7 +261,16 @@ foreach inst [$block getInsts] {
     incr cells_in [overlaps [$inst getBBox] $keepouts]
 }
 judge keepout_rows  [expr {$rows_in == 0}] "$rows_in rows inside a macro halo"
-judge keepout_cells [expr {$cells_in == 0}] "$cells_in cells inside a macro halo"
+
+# Global placement leaves cells over the macros and their halos until the
+# legaliser moves them onto rows (tie cells, for example, sit on the macro
+# pins that they drive), so cells are judged on the legalised database.
+if {$stage eq "place"} {
+    judge keepout_cells [expr {$cells_in == 0}] "$cells_in cells inside a macro halo"
+} else {
+    incr not_judged
+    puts [format "N/A   %-28s %s" keepout_cells "$cells_in cells inside a macro halo before legalisation, judged after it"]
+}
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -292,7 +306,7 @@ foreach net [$block getNets] {
 judge signal_layers [expr {$high_signal == 0 && [llength $wrong_layer] == 0}] "$high_signal signal shapes above M7"
 judge supply_layers [expr {$supply_high > 0}] "$supply_high supply shapes on M8 and M9"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $not_judged not judged"
 if {$failed > 0} {
     exit 1
 }

@@ -14,11 +14,32 @@ status=0
 # Inputs present
 # ----------------------------------------------------------------------------
 
-for file in $logs/2_1_floorplan.log $logs/2_2_pdn.log $logs/3_place.log $reports/3_place_check_setup.txt; do
-    if [ ! -s "$file" ] && [ "$file" != "$reports/3_place_check_setup.txt" ]; then
-        echo "FAIL missing or empty: $file"
+# CI runs the flow through global placement, so the stages up to there must
+# have run. The legalised placement is judged whenever its log is there.
+stages="2_1_floorplan 2_2_pdn 3_1_global_place"
+if [ -e "$logs/3_place.log" ]; then
+    stages="$stages 3_place"
+fi
+
+stage_logs=()
+for stage in $stages; do
+    if [ -s "$logs/$stage.log" ]; then
+        stage_logs+=("$logs/$stage.log")
+    else
+        echo "FAIL missing or empty: $logs/$stage.log"
         status=1
-    elif [ ! -e "$file" ]; then
+    fi
+done
+
+# Both placement stages run check_setup into a report of their own.
+setup_reports=()
+for stage in $stages; do
+    case $stage in
+        3_*) setup_reports+=("$reports/${stage}_check_setup.txt") ;;
+    esac
+done
+for file in "${setup_reports[@]}"; do
+    if [ ! -e "$file" ]; then
         echo "FAIL missing: $file"
         status=1
     fi
@@ -29,18 +50,21 @@ done
 # ----------------------------------------------------------------------------
 
 # check_setup writes nothing when every endpoint is constrained.
-if [ -s "$reports/3_place_check_setup.txt" ]; then
-    echo "FAIL check_setup:"
-    sed 's/^/  /' "$reports/3_place_check_setup.txt"
-    status=1
-fi
+for file in "${setup_reports[@]}"; do
+    if [ -s "$file" ]; then
+        echo "FAIL check_setup in $file:"
+        sed 's/^/  /' "$file"
+        status=1
+    fi
+done
 
 patterns='not found|unconstrained|STA-0[0-9]*.*no .* matched|\[ERROR|PSM-0069|floating|unconnected|DPL-00[0-9]*.*(overlap|illegal)'
-if grep -E -i -n "$patterns" $logs/2_1_floorplan.log $logs/2_2_pdn.log $logs/3_place.log; then
+if [ ${#stage_logs[@]} -gt 0 ] && grep -E -i -n -H "$patterns" "${stage_logs[@]}"; then
     echo "FAIL flow logs report the lines above"
     status=1
 fi
 
+echo "judged: ${stage_logs[*]} ${setup_reports[*]}"
 if [ $status -eq 0 ]; then
     echo "FLOW CHECKS PASS"
 else
