@@ -110,10 +110,12 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-# Both repairs keep a margin here for the detours of detailed routing, which
-# cost R10 3 ps of setup and 17 ps of hold at FF.
+# Both repairs keep a margin here for the detours of detailed routing. A hold
+# margin of 15 ps put 6,239 endpoints in repair on R12, which had not ended
+# after an hour, so hold keeps 5 ps and the routed database's timing ECO
+# repairs the rest.
 set route_setup_margin 10
-set route_hold_margin  15
+set route_hold_margin  5
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -repair_tns $repair_tns_percent \
     -max_iterations $repair_iterations
 unset_dont_use $hold_cells
