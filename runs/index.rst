@@ -30,11 +30,18 @@ R10  ca19736  global route  -68.1   -584.8   -7.0        0            n/a     24
 R10  ca19736  detail route  -71.4   n/a      -12.1 (FF)  n/a          5,289   after two passes
 R11  ca19736  clock tree    +1.6    0        +5.8        n/a          n/a     5,151 hold cells
 R11  ca19736  global route  n/a     n/a      n/a         not cleared  n/a     stopped in round 4
+R12  ca19736  placement     +12.0   0        -13.7       n/a          n/a     12,915 um2
+R12b ca19736  placement     +15.6   0        -13.7       n/a          n/a     12,935 um2
+R12  ca19736  clock tree    -15.3   -21.5    +7.6        n/a          n/a     3,374 hold cells
+R12  ca19736  global route  n/a     n/a      n/a         0            n/a     15 ps hold margin, stopped
+R12  ca19736  global route  +10.4   0        +5.1        0            n/a     208 hold cells added
+R12b ca19736  global route  n/a     n/a      n/a         0            n/a     28.5 % usage, stopped
 ===  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
 R03, R04 and R06 in ``r03_placement_pipelined.rst``, R05 and R07 in ``r05_scan_cts_route.rst``,
-R08 to R10 in ``r08_first_full_pass.rst``, the R10 sign-off run in ``r10_signoff.rst``, R11 in ``r11_clock_tree.rst``. Slack at the clock tree and global
+R08 to R10 in ``r08_first_full_pass.rst``, the R10 sign-off run in ``r10_signoff.rst``, R11 in ``r11_clock_tree.rst``,
+R12 and R12b in ``r12_even_floorplan.rst``. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.
