@@ -803,14 +803,14 @@ level. ``scan_in[0]`` feeds the APB flops at the head of chain 0 and takes the
 APB budget instead. The budgets in ``func`` mode are as follows, each counted
 from the mean clock arrival at the registers.
 
-==========================  ============  ==========================
-Ports                       Clock         Input or output budget
-==========================  ============  ==========================
-``scan_in[0]``              ``apb_pclk``  0 to 4.5 ns
-``scan_in[1]`` to ``[15]``  ``clk``       0 to 0.5 ns
-``scan_out[0]`` to ``[15]`` ``clk``       0 to 0.5 ns
-``scan_en``, ``scan_mode``  ``clk``       static, held at 0
-==========================  ============  ==========================
+============================  ============  ==========================
+Ports                         Clock         Input or output budget
+============================  ============  ==========================
+``scan_in[0]``                ``apb_pclk``  0 to 4.5 ns
+``scan_in[1]`` to ``[15]``    ``clk``       0 to 0.5 ns
+``scan_out[0]`` to ``[15]``   ``clk``       0 to 0.5 ns
+``scan_en``, ``scan_mode``    ``clk``       static, held at 0
+============================  ============  ==========================
 
 In ``shift`` mode every port has 4.5 ns of its 10 ns period, and each scan port
 is timed against the clock of the flop at its end of the chain.

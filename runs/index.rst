@@ -6,37 +6,37 @@ Each run that decided something has a record beside this table. Slack is at
 the SS corner with the 5 % derate and 30 ps setup uncertainty; before the clock
 tree it uses ideal clocks and placement parasitics.
 
-===  =======  ============  ======  =======  ==========  ===========  ======  ====================
-Run  RTL      Stage         WNS ps  TNS ps   Hold ps     Overflow     DRC     Cell area
-===  =======  ============  ======  =======  ==========  ===========  ======  ====================
-R01  0901ce9  synthesis     n/a     n/a      n/a         n/a          n/a     13,100 um2
-R02  142ec4e  placement     -252.0  -39,778  -13.7       n/a          n/a     13,030 um2
-R03  0901ce9  placement     -40.3   -422.7   -13.7       n/a          n/a     13,214 um2
-R04  db950fd  placement     +2.9    0        -13.7       n/a          n/a     12,975 um2
-R06  ca19736  placement     +0.7    0        -13.7       n/a          n/a     12,946 um2
-R05  0901ce9  clock tree    -295.4  n/a      +3.6 (FF)   n/a          n/a     +3.7 % hold cells
-R05  0901ce9  global route  n/a     n/a      n/a         not cleared  n/a     n/a
-R05  db950fd  global route  n/a     n/a      n/a         0 (probe)    n/a     no clock tree
-R07  ca19736  clock tree    -117.4  -289.0   -5.75       n/a          n/a     9,700 hold cells
-R08  ca19736  clock tree    -21.6   n/a      +10.4 (FF)  n/a          n/a     6,872 hold cells
-R08  ca19736  global route  -361.3  n/a      +10.2 (FF)  0            n/a     n/a
-R08  ca19736  detail route  n/a     n/a      n/a         n/a          28,854  after the first pass
-R09  ca19736  placement     +15.3   0        -13.7       n/a          n/a     12,934 um2
-R09  ca19736  clock tree    -38.5   -500.5   +4.9        n/a          n/a     7,542 hold cells
-R09  ca19736  global route  n/a     n/a      n/a         not cleared  n/a     stopped after 27
-R10  ca19736  placement     +9.3    0        -13.7       n/a          n/a     12,938 um2
-R10  ca19736  clock tree    -19.3   -104.3   +5.8        n/a          n/a     6,882 hold cells
-R10  ca19736  global route  -68.1   -584.8   -7.0        0            n/a     24 hold cells added
-R10  ca19736  detail route  -71.4   n/a      -12.1 (FF)  n/a          5,289   after two passes
-R11  ca19736  clock tree    +1.6    0        +5.8        n/a          n/a     5,151 hold cells
-R11  ca19736  global route  n/a     n/a      n/a         not cleared  n/a     stopped in round 4
-R12  ca19736  placement     +12.0   0        -13.7       n/a          n/a     12,915 um2
-R12b ca19736  placement     +15.6   0        -13.7       n/a          n/a     12,935 um2
-R12  ca19736  clock tree    -15.3   -21.5    +7.6        n/a          n/a     3,374 hold cells
-R12  ca19736  global route  n/a     n/a      n/a         0            n/a     15 ps hold margin, stopped
-R12  ca19736  global route  +10.4   0        +5.1        0            n/a     208 hold cells added
-R12b ca19736  global route  n/a     n/a      n/a         0            n/a     28.5 % usage, stopped
-===  =======  ============  ======  =======  ==========  ===========  ======  ====================
+====  =======  ============  ======  =======  ==========  ===========  ======  ====================
+Run   RTL      Stage         WNS ps  TNS ps   Hold ps     Overflow     DRC     Cell area
+====  =======  ============  ======  =======  ==========  ===========  ======  ====================
+R01   0901ce9  synthesis     n/a     n/a      n/a         n/a          n/a     13,100 um2
+R02   142ec4e  placement     -252.0  -39,778  -13.7       n/a          n/a     13,030 um2
+R03   0901ce9  placement     -40.3   -422.7   -13.7       n/a          n/a     13,214 um2
+R04   db950fd  placement     +2.9    0        -13.7       n/a          n/a     12,975 um2
+R06   ca19736  placement     +0.7    0        -13.7       n/a          n/a     12,946 um2
+R05   0901ce9  clock tree    -295.4  n/a      +3.6 (FF)   n/a          n/a     +3.7 % hold cells
+R05   0901ce9  global route  n/a     n/a      n/a         not cleared  n/a     n/a
+R05   db950fd  global route  n/a     n/a      n/a         0 (probe)    n/a     no clock tree
+R07   ca19736  clock tree    -117.4  -289.0   -5.75       n/a          n/a     9,700 hold cells
+R08   ca19736  clock tree    -21.6   n/a      +10.4 (FF)  n/a          n/a     6,872 hold cells
+R08   ca19736  global route  -361.3  n/a      +10.2 (FF)  0            n/a     n/a
+R08   ca19736  detail route  n/a     n/a      n/a         n/a          28,854  after the first pass
+R09   ca19736  placement     +15.3   0        -13.7       n/a          n/a     12,934 um2
+R09   ca19736  clock tree    -38.5   -500.5   +4.9        n/a          n/a     7,542 hold cells
+R09   ca19736  global route  n/a     n/a      n/a         not cleared  n/a     stopped after 27
+R10   ca19736  placement     +9.3    0        -13.7       n/a          n/a     12,938 um2
+R10   ca19736  clock tree    -19.3   -104.3   +5.8        n/a          n/a     6,882 hold cells
+R10   ca19736  global route  -68.1   -584.8   -7.0        0            n/a     24 hold cells added
+R10   ca19736  detail route  -71.4   n/a      -12.1 (FF)  n/a          5,289   after two passes
+R11   ca19736  clock tree    +1.6    0        +5.8        n/a          n/a     5,151 hold cells
+R11   ca19736  global route  n/a     n/a      n/a         not cleared  n/a     stopped in round 4
+R12   ca19736  placement     +12.0   0        -13.7       n/a          n/a     12,915 um2
+R12b  ca19736  placement     +15.6   0        -13.7       n/a          n/a     12,935 um2
+R12   ca19736  clock tree    -15.3   -21.5    +7.6        n/a          n/a     3,374 hold cells
+R12   ca19736  global route  n/a     n/a      n/a         0            n/a     15 ps hold margin, stopped
+R12   ca19736  global route  +10.4   0        +5.1        0            n/a     208 hold cells added
+R12b  ca19736  global route  n/a     n/a      n/a         0            n/a     28.5 % usage, stopped
+====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
 R03, R04 and R06 in ``r03_placement_pipelined.rst``, R05 and R07 in ``r05_scan_cts_route.rst``,
