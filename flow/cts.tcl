@@ -165,6 +165,199 @@ foreach entry $macro_feeds {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------------
+
+# The latency balancer pads the yosys clock gates and the ungated registers
+# with chains of delay buffers, and the chains overshoot where a branch is
+# long below its gate. Each round first moves every late register with a
+# long leaf wire to the nearest leaf buffer below its own gate. A round
+# without such a move removes the delay buffer nearest above each late
+# register, unless a register below that buffer would fall under the floor.
+# The floor is 30 ps under the register mean of the built tree, so a port
+# register keeps 10 ps of its 40 ps window for routing and the mean's shift.
+set late_arrival 388
+set long_wire    10
+set floor_depth  30
+set trim_rounds  10
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set output [$inst getFirstOutput]
+        if {[regexp {^(BUF|ICG)} [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend sinks {*}[clock_sinks [$output getNet]]
+        } else {
+            lappend sinks [pin_name $iterm]
+        }
+    }
+    return $sinks
+}
+
+proc pin_name {iterm} {
+    return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc register_iterm {block name} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    return [$inst findITerm [file tail $name]]
+}
+
+proc clock_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set_propagated_clock [get_clocks clk]
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
+        lappend register_pins $pin
+    }
+}
+
+set moved   0
+set trimmed {}
+for {set round 0} {$round < $trim_rounds} {incr round} {
+    estimate_parasitics -placement
+    array unset arrival
+    set total 0.0
+    foreach pin $register_pins {
+        set name [get_full_name $pin]
+        set arrival($name) [get_property $pin arrival_max_rise]
+        set total [expr {$total + $arrival($name)}]
+    }
+    if {$round == 0} {
+        set floor [expr {$total / [llength $register_pins] - $floor_depth}]
+    }
+
+    set late {}
+    foreach name [lsort [array names arrival]] {
+        if {$arrival($name) > $late_arrival} {
+            lappend late [list $name $arrival($name)]
+        }
+    }
+    set late [lsort -real -decreasing -index 1 $late]
+
+    # Long leaf wires
+    set moves 0
+    foreach entry $late {
+        lassign $entry name time
+        set iterm  [register_iterm $block $name]
+        set leaf   [$iterm getNet]
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {$time - [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] < $long_wire} continue
+
+        set root $leaf
+        while {[set driver [net_driver $root]] ne ""} {
+            set cell [$driver getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} break
+            set root [[clock_input $cell] getNet]
+        }
+        set box  [[$iterm getInst] getBBox]
+        set best $leaf
+        set best_distance ""
+        foreach net [leaf_nets $root] {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            set registers 0
+            foreach sink [$net getITerms] {
+                if {[info exists arrival([pin_name $sink])]} {
+                    set registers 1
+                }
+            }
+            if {!$registers} continue
+            set other    [[$driver getInst] getBBox]
+            set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best ne $leaf} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moves
+        }
+    }
+    if {$moves > 0} {
+        puts "cts: round $round, [llength $late] registers over $late_arrival ps, $moves moved to a nearer leaf buffer"
+        incr moved $moves
+        continue
+    }
+
+    # Delay buffers above late registers
+    set chosen {}
+    array unset shift
+    array unset below
+    foreach entry $late {
+        lassign $entry name time
+        if {[info exists shift($name)]} {
+            set time [expr {$time - $shift($name)}]
+        }
+        if {$time <= $late_arrival} continue
+        set net [[register_iterm $block $name] getNet]
+        while {[set driver [net_driver $net]] ne ""} {
+            set cell [[$driver getInst] getName]
+            set net  [[clock_input [$driver getInst]] getNet]
+            if {![string match delaybuf_* $cell] || $cell in $chosen} continue
+            if {![info exists below($cell)]} {
+                set below($cell) {}
+                foreach sink [clock_sinks [$driver getNet]] {
+                    if {[info exists arrival($sink)]} {
+                        lappend below($cell) $sink
+                    }
+                }
+            }
+            set delay [expr {[get_property [get_pins $cell/Y] arrival_max_rise] - [get_property [get_pins $cell/A] arrival_max_rise]}]
+            set low ""
+            foreach sink $below($cell) {
+                set value [expr {$arrival($sink) - ([info exists shift($sink)] ? $shift($sink) : 0) - $delay}]
+                if {$low eq "" || $value < $low} {
+                    set low $value
+                }
+            }
+            if {$low ne "" && $low >= $floor} {
+                lappend chosen $cell
+                foreach sink $below($cell) {
+                    set shift($sink) [expr {([info exists shift($sink)] ? $shift($sink) : 0) + $delay}]
+                }
+                break
+            }
+        }
+    }
+    puts [format "cts: round %d, %d registers over %d ps, floor %.1f ps, %d delay buffers removed" \
+        $round [llength $late] $late_arrival $floor [llength $chosen]]
+    if {[llength $chosen] == 0} break
+
+    foreach cell $chosen {
+        set buffer [$block findInst $cell]
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        lappend trimmed $cell
+    }
+}
+puts "cts: $moved registers moved, [llength $trimmed] delay buffers removed: [lsort -dictionary $trimmed]"
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 

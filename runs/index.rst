@@ -36,12 +36,14 @@ R12   ca19736  clock tree    -15.3   -21.5    +7.6        n/a          n/a     3
 R12   ca19736  global route  n/a     n/a      n/a         0            n/a     15 ps hold margin, stopped
 R12   ca19736  global route  +10.4   0        +5.1        0            n/a     208 hold cells added
 R12b  ca19736  global route  n/a     n/a      n/a         0            n/a     28.5 % usage, stopped
+R13   ca19736  clock tree    -40.8   -116.9   +7.7        n/a          n/a     3,246 hold cells
+R13   ca19736  global route  -31.0   -31.0    +5.0        0            n/a     29 hold cells added
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
 R03, R04 and R06 in ``r03_placement_pipelined.rst``, R05 and R07 in ``r05_scan_cts_route.rst``,
 R08 to R10 in ``r08_first_full_pass.rst``, the R10 sign-off run in ``r10_signoff.rst``, R11 in ``r11_clock_tree.rst``,
-R12 and R12b in ``r12_even_floorplan.rst``. Slack at the clock tree and global
+R12 and R12b in ``r12_even_floorplan.rst``, R13 in ``r13_clock_trim.rst``. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.
