@@ -36,6 +36,7 @@ R12   ca19736  clock tree    -15.3   -21.5    +7.6        n/a          n/a     3
 R12   ca19736  global route  n/a     n/a      n/a         0            n/a     15 ps hold margin, stopped
 R12   ca19736  global route  +10.4   0        +5.1        0            n/a     208 hold cells added
 R12b  ca19736  global route  n/a     n/a      n/a         0            n/a     28.5 % usage, stopped
+R12   ca19736  detail route  +16.4   0        -3.9 (FF)   n/a          0       five passes, 2 h 43 min
 R13   ca19736  clock tree    -40.8   -116.9   +7.7        n/a          n/a     3,246 hold cells
 R13   ca19736  global route  -31.0   -31.0    +5.0        0            n/a     29 hold cells added
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================

@@ -96,5 +96,38 @@ misses the specification's insertion delay: the clock report gives 421.5 ps
 at the registers (skew 86.5 ps), and the latest registers are port registers
 55 ps after the register mean.
 
-Not run or not checked: R12b beyond its global route, and DRC on the new grid
-before routing.
+Detailed route
+--------------
+
+The router ran from R12's global route without a pass cap, on 12 threads, and
+converged after five passes in 2 h 43 min (pin access 7 min), with a peak of
+35.3 GB:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 24070.
+    [INFO DRT-0199]   Number of violations = 2666.
+    [INFO DRT-0199]   Number of violations = 1662.
+    [INFO DRT-0199]   Number of violations = 27.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 639058 um.
+    Total number of vias = 1059310.
+
+The passes are compared with R10 in the table below.
+
+======  ================  ===========  ================  ===========
+Pass    R10 violations    R10 time     R12 violations    R12 time
+======  ================  ===========  ================  ===========
+0       31,597            1 h 41 min   24,070            42 min
+1       5,289             2 h 30 min   2,666             56 min
+2       not run           n/a          1,662             39 min
+3       not run           n/a          27                16 min
+4       not run           n/a          0                 10 min
+======  ================  ===========  ================  ===========
+
+After extraction, with the flow's functional SDC at SS and FF, worst setup was
++16.4 ps with no negative slack, and worst hold -3.9 ps. The routed wire is
+639,058 um against R10's 758,745 um after two passes.
+
+Not run or not checked: R12b beyond its global route, DRC on the new grid
+before routing, and a sign-off run of R12's routed database.

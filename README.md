@@ -20,7 +20,7 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 
 | Target (Alcor-SMP requirements) | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | last sign-off (routed R10): setup -71.4 ps at SS (func), +143.3 ps at TT, +231.3 ps at FF; hold -4.0, -15.4 and -24.0 ps; shift setup -4.17 ns and hold -153.7 ps, both causes since fixed in the SDC and flow. Global route: R12 setup +10.4 ps, hold +5.1 ps; R13 one endpoint at -31.0 ps (lg_last into the beat count), next +9.5 ps, hold +5.0 ps; neither signed off yet | R10 sign-off, commit 7c4fcd2; R12 commit 6428285; R13 commit e626c8c |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | last sign-off (routed R10): setup -71.4 ps at SS (func), +143.3 ps at TT, +231.3 ps at FF; hold -4.0, -15.4 and -24.0 ps; shift setup -4.17 ns and hold -153.7 ps, both causes since fixed in the SDC and flow. Global route: R12 setup +10.4 ps, hold +5.1 ps; R12 after detailed route (flow SDC, SS and FF, extracted): setup +16.4 ps, hold -3.9 ps; R13 one endpoint at -31.0 ps (lg_last into the beat count), next +9.5 ps, hold +5.0 ps; neither signed off yet | R10 sign-off, commit 7c4fcd2; R12 commit 6428285; R13 commit e626c8c |
 | Placed cells | about 50,000 planned; the locked limit plans 100,000 at synthesis and its size check allows 1.5 times that | 100,441 synthesised (95,162 logic cells, sign-off `size` passes); 109,423 after R12's tree with 3,374 hold cells, against 115,740 in R10 | R10 sign-off, R12 |
 | Sizing parameter `LANES` | 8 to 16 | 16; at 8 lanes the bench passes all twelve runs, and a conflict-free row takes 33,311 cycles (16,655 scaled to 16 lanes); 8 lanes was synthesised only in R01 (95,597 cells) | `make bench-lanes8`, this commit; R01 |
 | Macros | ten SRAM macros | eight fakeregfile_128x64 banks, two fakeram7_256x34 candidate RAMs | R06 |
@@ -34,7 +34,7 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 | Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | `clk` insertion 387.0 ps, skew 48.9 ps, port registers within 18 ps of the register mean (R13 after global route, clock report passes); R12 421.5 and 86.5 ps; `apb_pclk` 160.0 and 7.3 ps; macros clocked ahead of the registers | R13 commit e626c8c, R12 (`make clock-report`) |
 | Outline | 1.5:1, 54 % starting utilisation; die at most 31,600 um2 (locked goal) | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um = 31,572 um2, 53.3 % at the floorplan; bands sized for one density of 0.497 | R12 |
 | Edges | lg_, desc_ west; sl_, res_ east; apb_, scan_ north | floorplan check passes | CI |
-| Layers | signals M1 to M7, power on M8 and M9 | R12 global route without overflow after 10 extra iterations, 26.6 % usage (M2 51.0 %) against R10's 31.0 % (57.9 %); R12 detailed route 24,070 violations after the first pass and 2,666 after the second (R10: 31,597 and 5,289), not converged when this table was written | R12, open |
+| Layers | signals M1 to M7, power on M8 and M9 | R12 global route without overflow after 10 extra iterations, 26.6 % usage (M2 51.0 %) against R10's 31.0 % (57.9 %); R12 detailed route converged to 0 violations in five passes (24,070, 2,666, 1,662, 27, 0) in 2 h 43 min on 12 threads, 639,058 um of wire; the sign-off `routing` check has not run on it yet | R12, commit 6428285 |
 | Static IR drop | 3 % per rail | last sign-off VDD 2.85 %, VSS 3.87 % (miss, R10 grid); the R12 grid (M7 at 10.8 um, M8 at 10 um) gave VDD 1.38 % and VSS 1.60 % in the same analysis on R10's placement, not yet in a sign-off run | R10 sign-off; R12 grid |
 | Power (no limit) | estimate | 85.6 mW at TT on the workload run, 52.3 mW of it in the macros' stated powers | R10 sign-off |
 | Vt mix before recovery | SLVT at most 28 % of cells | SLVT 6.8 %, LVT 93.2 % (routed R10, `make vt-share`) | R10 |
@@ -56,20 +56,21 @@ shift SDC times `scan_in[0]` on `apb_pclk`, and the flow keeps the reset pins' h
 R12 redesigned the floorplan from R10's violation map (runs/r12_even_floorplan.rst): every band at one density,
 no channel cap, the edge pins spread, a buffer on every input port that reaches logic, delay cells for hold, double
 spacing on the clock trunk only, and M7 and M8 straps at twice the density. Global-route usage fell from 31.0 to
-26.6 %, setup at global route rose from -68.1 to +10.4 ps, and the hold cells halved. Its detailed route left
-2,666 violations after two passes and had not converged when this commit was made. R13 trimmed the late clock
+26.6 %, setup at global route rose from -68.1 to +10.4 ps, and the hold cells halved. Its detailed route converged
+to zero violations in five passes (2 h 43 min), with setup +16.4 ps and hold -3.9 ps after extraction in the flow's
+view. R13 trimmed the late clock
 branches (runs/r13_clock_trim.rst) and meets the insertion delay at global route. A timing-ECO stage for the
 routed database (`make route-eco`) exists and has been tried only as a dry run on R10.
 
-Not yet done: a converged detailed route, a sign-off run of R12 or R13, the IR check on the new grid and the
+Not yet done: the timing ECO and a sign-off run on R12's routed database, a route of R13, the IR check on the new grid and the
 leakage-recovery ECO on a closed database. The block is therefore not signed off.
 
 Known weaknesses:
 
 - The block is about twice the requirements' 50,000 cells. The locked limit plans 100,000 cells at synthesis and
   its size check allows 1.5 times that, which the synthesised 100,441 meet; the design was neither padded nor cut.
-- Detailed routing remains the main risk. R12's router took 42 min for its first pass and 56 min for its second on
-  12 threads (34 GB), and the end-of-line keep-out on M2 is most of what is left.
+- A detailed route takes 2 h 43 min on 12 threads and 35 GB (R12), so each floorplan or tree change costs most of
+  a working session before sign-off can judge it.
 - With one density for every band the channel between the bank rows is the densest part of the core (design
   review FP-1), and the core M5 straps stand 1.5 to 4 um in front of every bank pin edge (FP-3). R12's route
   decides both.
