@@ -143,4 +143,5 @@ test:
 
 
 include flow/backend.mk
+include flow/eco.mk
 include signoff/signoff.mk

@@ -65,11 +65,11 @@ def masters_from_odb(path):
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail(f"openroad could not read {path}: {error}")
-    masters = [line[7:] for line in result.stdout.splitlines() if line.startswith("master ")]
-    if result.returncode != 0 or not masters:
+    cells = [tuple(line.split()[1:3]) for line in result.stdout.splitlines() if line.startswith("master ")]
+    if result.returncode != 0 or not cells:
         print(result.stdout[-2000:] + result.stderr[-2000:])
         fail(f"openroad could not read {path}")
-    return masters
+    return cells
 
 
 def dump_odb(path):
@@ -78,12 +78,42 @@ def dump_odb(path):
     if database is None or database.getChip() is None:
         sys.exit(f"cannot read {path}")
     for instance in database.getChip().getBlock().getInsts():
-        print("master", instance.getMaster().getName())
+        clock = any(iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK" for iterm in instance.getITerms())
+        print("master", instance.getMaster().getName(), "clock" if clock else "data")
 
 
 # ----------------------------------------------------------------------------
 # Count and judge
 # ----------------------------------------------------------------------------
+
+# Classes of the --classes table. Clock cells are the cells other than
+# registers with a pin on a clock net: the tree's buffers and inverters, the
+# clock gates and the tree's dummy loads.
+CLASSES      = ("flops", "clock cells", "buffers", "other logic")
+
+
+def class_of(function, role):
+    kind = kind_of(function)
+    if kind == "flops":
+        return "flops"
+    if role == "clock":
+        return "clock cells"
+    return "buffers" if kind == "buffers" else "other logic"
+
+
+def print_classes(by_class):
+    flavours = ("RVT", "LVT", "SLVT")
+    print()
+    print(f"{'class':<12} " + " ".join(f"{name:>8}" for name in flavours)
+          + f" {'cells':>8} " + " ".join(f"{name + ' %':>8}" for name in flavours))
+    rows = [(name, [by_class[(flavour, name)] for flavour in flavours]) for name in CLASSES]
+    rows.append(("all logic", [sum(by_class[(flavour, name)] for name in CLASSES) for flavour in flavours]))
+    for name, row in rows:
+        cells = sum(row)
+        shares = [100.0 * value / cells if cells else 0.0 for value in row]
+        print(f"{name:<12} " + " ".join(f"{value:>8}" for value in row) + f" {cells:>8} "
+              + " ".join(f"{share:>7.1f}%" for share in shares))
+
 
 def kind_of(function):
     if function.startswith(("DFF", "SDF", "DHL", "DLL")):
@@ -99,6 +129,8 @@ def main():
     parser = argparse.ArgumentParser(description="Vt share of the logic cells in a DEF or .odb")
     parser.add_argument("database", help="placed or routed .def or .odb")
     parser.add_argument("--recovered", action="store_true", help="also hold RVT to its floor after leakage recovery")
+    parser.add_argument("--classes", action="store_true",
+                        help="also split each flavour into flops, clock cells, buffers and other logic (.odb only)")
     parser.add_argument("--dump", action="store_true", help=argparse.SUPPRESS)
     arguments = parser.parse_args()
 
@@ -109,7 +141,12 @@ def main():
     path = pathlib.Path(arguments.database)
     if not path.is_file():
         fail(f"missing {path}")
-    masters = masters_from_odb(path) if path.suffix == ".odb" else masters_from_def(path)
+    if arguments.classes and path.suffix != ".odb":
+        fail(f"--classes needs the database's clock nets, which {path} does not give: use the .odb")
+    if path.suffix == ".odb":
+        cells = masters_from_odb(path)
+    else:
+        cells = [(master, "data") for master in masters_from_def(path)]
 
     try:
         macros = set(json.load(open("design.json"))["macros"])
@@ -117,9 +154,10 @@ def main():
         fail(f"design.json could not be read: {error}")
 
     counts = collections.Counter()
+    by_class = collections.Counter()
     excluded = collections.Counter()
     unknown = collections.Counter()
-    for master in masters:
+    for master, role in cells:
         if master in macros:
             excluded["macros"] += 1
             continue
@@ -130,6 +168,7 @@ def main():
             excluded[next(prefix for prefix in EXCLUDED if match.group(1).startswith(prefix))] += 1
         else:
             counts[(FLAVOURS[match.group(2)], kind_of(match.group(1)))] += 1
+            by_class[(FLAVOURS[match.group(2)], class_of(match.group(1), role))] += 1
 
     if unknown:
         fail("masters of no known flavour: " + ", ".join(f"{name} ({count})" for name, count in unknown.items()))
@@ -149,6 +188,9 @@ def main():
         if sum(row) or flavour != "SRAM":
             print(f"{flavour:<8} " + " ".join(f"{value:>8}" for value in row) + f" {sum(row):>8} {shares[flavour]:>7.1f}%")
     print(f"{'total':<8} {'':>35} {total:>8}")
+    if arguments.classes:
+        print_classes(by_class)
+        print()
 
     # Limits
     verdicts = [("SLVT", shares["SLVT"] <= SLVT_MAX_PCT, f"{shares['SLVT']:.1f}%, at most {SLVT_MAX_PCT:.0f}%")]
