@@ -44,7 +44,8 @@ R13   ca19736  global route  -31.0   -31.0    +5.0        0            n/a     2
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
 R03, R04 and R06 in ``r03_placement_pipelined.rst``, R05 and R07 in ``r05_scan_cts_route.rst``,
 R08 to R10 in ``r08_first_full_pass.rst``, the R10 sign-off run in ``r10_signoff.rst``, R11 in ``r11_clock_tree.rst``,
-R12 and R12b in ``r12_even_floorplan.rst``, R13 in ``r13_clock_trim.rst``. Slack at the clock tree and global
+R12 and R12b in ``r12_even_floorplan.rst``, R13 in ``r13_clock_trim.rst``, the trial of the
+leakage-recovery ECO on R10 in ``r10_leakage_eco_trial.rst``. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.
