@@ -13,8 +13,10 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 source $platform_dir/liberty_suppressions.tcl
 
-# The RVT and SLVT views of a few SIMPLE cells carry arcs that the other
-# corner's view lacks. OpenSTA only warns about them.
+# The kit's RVT FF view of the SIMPLE cells is a later release, whose XNOR2,
+# XOR2 and HAxp5 carry a non-unate arc that the SS view lacks. With both
+# corners loaded OpenSTA warns and drops that arc at FF. Sessions of one
+# corner, as the views, the timing reports and sign-off run, keep it.
 suppress_message STA 1111
 
 if {![info exists corners]} {

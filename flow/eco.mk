@@ -64,7 +64,7 @@ $(BUILD_DIR)/7_eco_%.lib: $(BUILD_DIR)/7_eco.odb $(call stamps,eco/views.tcl eco
 
 $(BUILD_DIR)/7_eco_%.spef: $(BUILD_DIR)/7_eco_%.lib ;
 
-$(BUILD_DIR)/7_eco_%.sdc: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_ss.spef $(call stamps,eco/views.tcl constraints/alcor_smp_%.sdc)
+$(BUILD_DIR)/7_eco_%.sdc: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_ss.spef $(call stamps,eco/views.tcl eco/corners.tcl constraints/alcor_smp_%.sdc)
 	$(call run,VIEW=$* $(ECO_OPENROAD) eco/views.tcl,7_eco_view_$*)
 
 # ----------------------------------------------------------------------------

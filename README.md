@@ -38,7 +38,7 @@ Each figure names the run behind it: Rnn is a record in `runs/`, "bench" is the 
 | Static IR drop | 3 % per rail | last sign-off VDD 2.85 %, VSS 3.87 % (miss, R10 grid); the R12 grid (M7 at 10.8 um, M8 at 10 um) gave VDD 1.38 % and VSS 1.60 % in the same analysis on R10's placement, not yet in a sign-off run | R10 sign-off; R12 grid |
 | Power (no limit) | estimate | 85.6 mW at TT on the workload run, 52.3 mW of it in the macros' stated powers | R10 sign-off |
 | Vt mix before recovery | SLVT at most 28 % of cells | SLVT 6.8 %, LVT 93.2 % (routed R10, `make vt-share`) | R10 |
-| Vt mix after recovery | RVT at least 30 %, setup and hold met at both corners | trial of the ECO stage on R10's routed database (not closed): RVT 32.0 %, LVT 62.3 %, SLVT 5.7 %, no endpoint worse than before; not yet run on a closed database | runs/r10_leakage_eco_trial.rst, commit 9cbcbd1 |
+| Vt mix after recovery | RVT at least 30 %, setup and hold met at both corners | trial of the ECO stage on R10's routed database (not closed): RVT 32.0 %, LVT 62.3 %, SLVT 5.7 %, no endpoint worse than before at SS, TT or FF in either mode, cell leakage at TT 226.6 to 183.8 uW an instance; sign-off `frozen` passes on it; not yet run on a closed database | runs/r10_leakage_eco_trial.rst, commit 9cbcbd1 |
 | Coverage | 90 % of lines and branches | 100 % lines, 99.4 % branches | CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI |
 | Netlist against RTL | sign-off `equiv`, `rtl`, `gatesim` | all three pass on the routed R10 netlist; 144 of 43,592 rtl points (lane multipliers) rest on 20,000 random cycles | R10 sign-off |
