@@ -9,10 +9,14 @@ design   = "design.json"
 # Time-outs for about 100,000 cells
 patience = 4
 
+# A trial layout elsewhere is judged with -D results=FOLDER.
+[vars]
+results = "build/alcor_smp"
+
 [files]
-synth = "build/alcor_smp/1_synth.v"
-odb   = "build/alcor_smp/6_final.odb"
-gds   = "build/alcor_smp/6_final.gds"
+synth = "$results/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

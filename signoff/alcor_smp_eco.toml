@@ -16,7 +16,7 @@ patience = 4
 results = "build/alcor_smp"
 
 [files]
-synth = "build/alcor_smp/1_synth.v"
+synth = "$results/1_synth.v"
 odb   = "$results/7_eco.odb"
 gds   = "$results/7_eco.gds"
 
