@@ -9,6 +9,14 @@ source $flow_dir/settings.tcl
 
 read_db $results_dir/5_route.odb
 
+# The SDC measures the port budgets from the registers' mean clock arrival
+# when it is read, so the extracted parasitics come first, as in sign-off.
+# Read the other way round, R12's routed database showed a worst hold of
+# -3.9 ps, where sign-off's timing at FF gave -20.8 ps on lg_valid.
+foreach corner $corners {
+    read_spef -corner $corner $results_dir/5_route.spef
+}
+
 set ::clock_tree_built 1
 set flow_scan_free 1
 read_sdc $flow_dir/../constraints/alcor_smp_func.sdc
@@ -22,10 +30,6 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-foreach corner $corners {
-    read_spef -corner $corner $results_dir/5_route.spef
-}
 
 set block [ord::get_db_block]
 
