@@ -17,57 +17,87 @@ the sequence control. The main figures of one instance are listed below.
 ==================  ==============================================  ======================
 Item                Value                                           Source
 ==================  ==============================================  ======================
-die (W x H)         216.54 x 145.80 um                              R10, c5b72f5
-core (W x H)        212.22 x 141.48 um, 2.16 um inside each die     R10, c5b72f5
+die (W x H)         216.54 x 145.80 um (31,572 um2)                 R13 sign-off
+core (W x H)        212.22 x 141.48 um, 2.16 um inside each die     R13 sign-off
                     edge
 macros              eight ``fakeregfile_128x64``, two
                     ``fakeram7_256x34``
-placed cells        111,605, with the clock tree and 6,906 hold     R10 sign-off, 7c4fcd2
-                    buffers
+placed cells        104,210, taps and fill aside, with the clock    R13 sign-off, R13 views
+                    tree and 3,292 hold buffers
 core clock          1.0 GHz at SS (0.63 V, 100 C)                   Alcor-SMP requirements
 APB clock           100 MHz, asynchronous to the core clock         Alcor-SMP requirements
 ==================  ==============================================  ======================
 
-Every figure in these notes names its run and the commit that recorded it.
-Run R10 is the routed database of the frozen RTL (commit ca19736), built by
-the flow of commit c5b72f5 with the route stage of c51c38e. Its sign-off run
-was recorded at commit 7c4fcd2 and the project's own checks on it at 4129ba5.
-R10 is not signed off. The sign-off of the leakage-recovery ECO database
-will replace every figure marked R10, and until then the R10 figures are the
-best measured ones.
+Every figure in these notes names its run. Run R13 is the routed database of
+the frozen RTL (commit ca19736), built by the flow scripts of commit 2074f8b,
+and its records are kept in ``runs/r13_route.rst``. R13 sign-off is the
+sign-off run of the closed, routed database, on which every check item
+passed. That run reported two failures, both rows of the pending list under
+which nothing failed, and both rows have since been removed. R13 ECO is the
+leakage-recovery ECO database made from it, and R13 ECO sign-off is the
+sign-off run of that database, whose figures are recorded in
+``runs/r13_route.rst``. R13 views are the hand-off views of the ECO database,
+which are the released views. The ECO swaps cells to their RVT twins only, so
+the outline, the pins and the clock tree are those of the closed database.
+
+The worst slacks of both databases, over registers and ports, are listed
+below in ps. No endpoint of either database fails.
+
+==========================  ==========  ==========  ==========
+Figure                      SS          TT          FF
+==========================  ==========  ==========  ==========
+func setup, R13 sign-off    +4.2        +172.5      +264.3
+func hold, R13 sign-off     +20.8       +13.3       +4.9
+shift setup, R13 sign-off   +624.1      +735.9      +796.4
+shift hold, R13 sign-off    +20.8       +13.3       +4.9
+func setup, R13 ECO         +3.2        +172.1      +264.1
+func hold, R13 ECO          +26.2       +13.4       +4.9
+shift setup, R13 ECO        +511.1      +673.6      +762.2
+shift hold, R13 ECO         +26.2       +13.4       +4.9
+==========================  ==========  ==========  ==========
+
+In the R13 sign-off the worst functional setup path runs from ``lg_valid``
+into ``u_ingress.beat_count[13]``, the worst hold path at FF from
+``g_lane[1].u_lane.q[15]`` into ``u_bin_queue.entry[3][63]``, and the worst
+shift setup path from ``apb_presetn`` to ``apb_pready``. The ECO figures come
+from its own timing reports at each corner and mode (``make eco-timing``).
 
 Pins and layers
 ===============
 
 The ports are specified in the Alcor-SMP interface specification, section
 Ports. Every interface has its own edge, and the south edge has no pins. The
-pins are placed by edge as follows.
+pins of the R13 views are placed by edge as follows.
 
 ======  ================================  =====  ======  ===========================================
 Edge    Interfaces (pins)                 Pins   Layers  Order along the edge
 ======  ================================  =====  ======  ===========================================
-west    ``lg_`` (275), ``desc_`` (67)     342    M4      the lanes of ``lg_data`` and ``lg_pmask``
-                                                         from the south (lane 0 first), then the
-                                                         ``lg_`` controls, then ``desc_``
+west    ``lg_`` (275), ``desc_`` (67)     342    M4      the lanes of ``lg_data``, each followed by
+                                                         its ``lg_pmask`` bit, from the south (lane
+                                                         0 first), then the ``lg_`` controls, then
+                                                         ``desc_``
 east    ``sl_`` (259), ``res_`` (34)      293    M4      the lanes of ``sl_data`` from the south,
                                                          then the ``sl_`` controls, then ``res_``
-north   ``apb_`` (83), ``scan_`` (34),    119    M5      ``apb_`` over the west band, ``clk`` and
+north   ``apb_`` (83), ``scan_`` (34),    119    M5      ``apb_`` at the west end, ``clk`` and
         ``clk``, ``rst_n``                               ``rst_n`` at the middle of the edge,
                                                          ``scan_`` spread over the rest
 ======  ================================  =====  ======  ===========================================
 
 The west and east pins are on M4, although the floorplan allows M6 on both
-edges too. R10 has them packed at the south end of the west edge and near the
-north end of the east edge, and later runs spread them evenly along their
-whole edges with lane 0 at the south. The exact layer and position of every
-pin are therefore those of the LEF view of the database being integrated, and
-the chip must never take them from an earlier view.
+edges too. Both edges are filled evenly from y = 4.14 um to 141.66 um, at
+about 0.40 um per pin on the west edge and 0.47 um on the east edge. On the
+north edge the ``apb_`` pins lie between x = 4.14 um and 37.40 um, ``clk``
+and ``rst_n`` at 107.77 um and 108.73 um, and the ``scan_`` pins about
+5.2 um apart from 41.44 um to 212.36 um. Each pin is 0.084 x 0.024 um on M4
+and 0.024 x 0.192 um on M5. These positions are those of ``7_eco.lef`` (R13
+views), and the chip must never take them from an earlier view, because
+earlier runs packed the pins at other places along their edges.
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry only power.
 The LEF view obstructs M1 to M9 over the whole outline, so the chip routes
-nothing across the block. The supply pins are M9 straps that run south to
-north over the core, 1.6 um wide, with one VDD and one VSS strap in every
-20 um.
+nothing across the block. The supply pins are eleven VDD and eleven VSS
+straps on M9 that run south to north over the core, 1.6 um wide, with one VDD
+and one VSS strap in every 20 um (R13 views).
 
 Clocks and resets
 =================
@@ -92,27 +122,36 @@ the block must be clocked at that arrival.
 Insertion delay
 ---------------
 
-The insertion delays of R10 are listed below in ps, from the clock pin to the
+The insertion delays of R13 are listed below in ps, from the clock pin to the
 register clock pins. The sign-off arrivals include the modelled
 ``BUFx2_ASAP7_75t_R`` driver at the pin, and the Liberty views do not.
 
-=============================================  ===============  ===============  ===============
-Figure (R10)                                   SS               TT               FF
-=============================================  ===============  ===============  ===============
-``clk`` mean arrival at the registers          531.0            386.0            304.8
-``clk`` clock-tree path in the view, min/max   384.0 / 607.9    278.3 / 461.4    219.2 / 377.1
-``clk`` port registers, latest minus mean      70.7             59.9             54.5
-``apb_pclk`` mean arrival at the registers     124.5            90.7             71.8
-``apb_pclk`` clock-tree path, min/max          98.3 / 114.1     73.7 / 84.4      59.7 / 67.6
-=============================================  ===============  ===============  ===============
+===================================================  ===============  ===============  ===============
+Figure                                               SS               TT               FF
+===================================================  ===============  ===============  ===============
+``clk`` mean arrival at the registers                315.0            240.8            202.9
+``clk`` clock-tree path in the view, min/max         225.6 / 301.6    176.2 / 242.7    149.5 / 213.9
+``clk`` port registers, furthest from the mean       29.4             24.2             22.0
+``apb_pclk`` mean arrival at the registers           131.9            97.8             80.1
+``apb_pclk`` clock-tree path in the view, min/max    88.8 / 99.5      70.1 / 75.8      60.0 / 65.8
+``apb_pclk`` port registers, furthest from the mean  1.5              1.2              1.4
+===================================================  ===============  ===============  ===============
 
-The arrivals and the port-register spread come from the R10 sign-off
-(7c4fcd2), and the clock-tree paths from the R10 Liberty views (rising
-edge). The sign-off requires the port registers of ``clk`` to lie within
-50 ps of the mean, and R10 misses that at every corner. The project's clock
-report on the R10 database gives an insertion delay of 686.7 ps and a skew of
-149.6 ps at the registers at SS (4129ba5), against 400 ps and 100 ps in the
-specification. The ECO database's figures will replace these R10 figures.
+The arrivals and the port-register spread come from the R13 sign-off, and the
+clock-tree paths from the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the clock pins in the R13 views (rising edge). The ECO leaves every
+clock cell and register as it was, and its Liberty views give the same
+clock-tree paths as those of the closed database. The sign-off requires the
+port registers of ``clk`` to lie within 50 ps of the mean, and R13 keeps them
+within 29.4 ps at every corner. The clock-pin slew is 40.2 ps at TT against a
+limit of 60 ps (R13 sign-off).
+
+The project's clock report on the final R13 database, with a placement
+estimate of the clock wires, gives an insertion delay of 387.0 ps and a skew
+of 48.9 ps at the registers of ``clk`` at SS, and 160.0 ps and 7.3 ps for
+``apb_pclk``, against 400 ps and 100 ps in the specification. The macro clock
+pins arrive by 351.8 ps, ahead of the register mean of 366.8 ps in the same
+report.
 
 Resets
 ------
@@ -167,26 +206,28 @@ In scan shift every port has 4.5 ns on its clock of 10 ns. A load above
 4 fF or a weaker driver at a pin is outside these views and needs a repeater
 at the chip or a new timing run of the block.
 
-The worst port slacks of R10 are listed below in ps, from the timing reports
-of the R10 sign-off run (7c4fcd2). Setup is at SS and hold at FF, and the
-reset pins are left out.
+The worst port slacks of R13 in the functional mode are listed below in ps,
+from the timing reports of the R13 sign-off. Setup is at SS and hold at FF.
+Each figure is the worst of the endpoints whose worst path starts at an input
+or ends at an output of the interface, and paths from the reset pins are left
+out.
 
 =========  ==============  ============  ===============  =============
 Interface  Input setup     Input hold    Output setup     Output hold
 =========  ==============  ============  ===============  =============
-``lg_``    -18.7           -9.9          +297.6           +132.4
-``desc_``  +115.4          -24.0         +240.0           +132.4
-``sl_``    +134.1          -11.6         +270.2           +49.4
-``res_``   +188.4          -6.5          +249.0           +58.4
-``apb_``   +5,126.6        +8.9          +5,180.2         +32.6
-``scan_``  +223.6          -18.2         +272.7           +24.5
+``lg_``    +4.2            +9.2          +386.1           +73.5
+``desc_``  +69.4           +9.9          +373.7           +62.4
+``sl_``    +66.8           +42.3         +301.2           +30.2
+``res_``   +244.7          +7.8          +232.9           +39.0
+``apb_``   +5,056.6        +23.2         +5,167.4         +31.8
+``scan_``  +188.0          +17.7         +222.7           +41.8
 =========  ==============  ============  ===============  =============
 
-The input hold misses are paths from input ports, timed with the minimum input
-delay of 0 ns. Until the block meets them, the chip must deliver each ``desc_``
-input no earlier than 24 ps after the mean register arrival at FF, and the
-other interfaces by their own figures above. The ECO database's figures will
-replace these R10 figures.
+Every input meets hold with the minimum input delay of 0 ns, so the chip may
+change an input at the mean register arrival itself. The smallest input
+margins are those of ``res_ready`` (7.8 ps) and ``lg_last`` (9.2 ps) at FF.
+The port slacks of the ECO database were not extracted by interface. Its
+worst slacks at each corner are those of the table in section Block.
 
 Hold margin at the chip
 =======================
@@ -204,10 +245,12 @@ into every arc (25 ps with this kit), which would make hold at the chip read
 about 23 ps better than flat timing. A view written with ``set_driving_cell``
 must not be used for hold.
 
-R10 does not meet this margin. Its hold slack at FF is -24.0 ps on 189
-endpoints, 160 of them on paths from input ports (R10 sign-off, 7c4fcd2), so
-the R10 views serve floorplanning and setup estimates but not hold closure.
-The ECO database's figures will replace these R10 figures.
+R13 keeps 4.9 ps of hold slack at FF, in the closed database (R13 sign-off)
+and in the ECO database (R13 ECO) alike. That is 1.1 ps less than the 6 ps
+margin, so the chip must allow for it. The worst hold paths lie inside the
+block, from ``g_lane[1].u_lane.q[15]`` into ``u_bin_queue.entry[3][63]`` in
+the R13 sign-off and into the scan input of ``u_egress.e4_q[207]`` in the R13
+ECO timing, and flat timing of the chip must be used to confirm hold on them.
 
 Throughput and latency
 ======================
@@ -226,8 +269,8 @@ conflict-free (``workload`` run)    16,935      33,311           bench, RTL ca19
 ordinary, sigma 2 (``typical``)     33,242      41,430           bench, RTL ca19736
 ==================================  ==========  ===============  ==========================
 
-The 16-lane figures are those of the R10 sign-off bench (7c4fcd2). The 8-lane
-figures come from the same testbench and case files with ``LANES`` = 8
+The 16-lane figures are those of the R13 sign-off bench. The 8-lane figures
+come from the same testbench and case files with ``LANES`` = 8
 (``scripts/bench_lanes.sh 8``). Scaled to 16 lanes, the conflict-free 8-lane
 row takes 16,655 cycles against the 24,000 of the requirements. Only the
 conflict-free row meets 24,000. An ordinary row needs about 2.15 to 3.5 bank
@@ -248,19 +291,19 @@ Power, leakage and IR drop
 Power
 -----
 
-The power of R10 is listed below for one instance and for eight, at TT (0.70
-V, 25 C) with the activity of the ``workload`` run, from the R10 sign-off
-(7c4fcd2).
+The power of R13 is listed below for one instance and for eight, at TT (0.70
+V, 25 C) with the activity of the ``workload`` run, from the R13 sign-off of
+the closed database.
 
 =========================  ============  ===============
-Figure (R10, TT)           One instance  Eight instances
+Figure (R13 sign-off, TT)  One instance  Eight instances
 =========================  ============  ===============
-total                      85.6 mW       684.9 mW
-macros                     52.3 mW       418.8 mW
-registers                  10.8 mW       86.7 mW
-combinational logic        13.7 mW       109.2 mW
-clock network              8.8 mW        70.2 mW
-leakage, included above    1.52 mW       12.1 mW
+total                      82.5 mW       659.9 mW
+macros                     52.4 mW       418.9 mW
+registers                  10.7 mW       85.3 mW
+combinational logic        11.5 mW       91.7 mW
+clock network              8.0 mW        64.2 mW
+leakage, included above    1.56 mW       12.5 mW
 =========================  ============  ===============
 
 The workload run streams a conflict-free row at one beat a cycle, so these
@@ -269,10 +312,37 @@ without cell delays, so glitch power is left out. The macro figure rests on
 the stated powers of 3 mW for each bank and 1.5 mW for each candidate macro
 and on the macros' typical-only views, and it is an estimate.
 
-The eight instances share the leakage budget of the chip. R10 is the database
-before leakage recovery (LVT 93.2 %, SLVT 6.8 %, RVT 0 % of its cells), so its
-leakage is the figure before recovery. Leakage was computed at TT only. The ECO
-database's figures will replace every R10 figure of this table.
+The eight instances share the leakage budget of the chip. The closed database
+is the one before leakage recovery, so its leakage is the figure before
+recovery. The ECO swaps standard cells to their RVT twins, and the Vt shares
+of the 104,210 placed cells before and after it are listed below (R13 and
+R13 ECO, ``make vt-share``).
+
+=======  ======================  ======================
+Vt       Before the ECO (R13)    After it (R13 ECO)
+=======  ======================  ======================
+RVT      0 (0.0 %)               33,348 (32.0 %)
+LVT      96,758 (92.8 %)         64,786 (62.2 %)
+SLVT     7,452 (7.2 %)           6,076 (5.8 %)
+=======  ======================  ======================
+
+The ECO made 33,348 swaps, 8,586 of them in the steering and merge logic, and
+it left the registers and the clock-tree cells out. The leakage before and
+after the ECO is listed below in uW, at TT with the activity of the
+``workload`` run (R13 and R13 ECO, ``make eco-power``).
+
+================  ==========  ============  ============  ==============
+Leakage           R13, one    R13 ECO, one  R13, eight    R13 ECO, eight
+================  ==========  ============  ============  ==============
+standard cells    274.0       234.5         2,192.2       1,876.2
+macros            1,289.0     1,289.0       10,312.0      10,312.0
+total             1,563.0     1,523.5       12,504.2      12,188.2
+================  ==========  ============  ============  ==============
+
+The ECO takes 14 % off the leakage of the standard cells, and the macros'
+leakage is that of their views, which the ECO does not change. In the same
+analysis, which leaves out the macros' stated powers, the power of one
+instance falls from 55.18 mW to 54.78 mW. Leakage was computed at TT only.
 
 IR drop
 -------
@@ -289,48 +359,48 @@ The analysis places the pad centres, measured from the lower left corner of
 the core, at x = 20 + 40i um for VDD and x = 40 + 40i um for VSS, both at
 y = 16.8 + 40j um, each pad 16 um square. The bump array of the chip must fall
 on these positions over every instance, and a shifted array needs a new IR
-run. The drops of R10 are listed below, at TT with the workload power.
+run. The drops of R13 are listed below, at TT with the workload power.
 
 ======  ==================  ===============================  ======================
 Rail    Drop                Place                            Source
 ======  ==================  ===============================  ======================
-VDD     2.85 % (19.9 mV)    bank 2's macro                   R10 sign-off, 7c4fcd2
-VSS     3.87 % (27.1 mV)    bank 2's macro                   R10 sign-off, 7c4fcd2
+VDD     1.51 % (10.6 mV)    bank 6's macro                   R13 sign-off
+VSS     1.31 % (9.18 mV)    bank 6's macro                   R13 sign-off
 ======  ==================  ===============================  ======================
 
-VSS misses the share of the block. The ECO database's figures will replace
-these R10 figures.
+Both rails stay within the share of the block, with about half of it to
+spare.
 
 Scan
 ====
 
 The block is fully scanned in 16 chains with inputs ``scan_in[15:0]`` and
-outputs ``scan_out[15:0]`` on the north edge. R10 has chains of 873 or 874
-flops, and the shift simulation of its netlist passes on every chain (4129ba5).
-Chain 0 starts with the APB registers on ``apb_pclk`` and passes to ``clk``
-through a lock-up latch. The test controller of the chip drives ``scan_en``
-(shift) and ``scan_mode`` (test mode, which also lets the reset pins act
-directly) and shifts at 100 MHz on both clocks. Every scan flop outputs QN
-only, so each chain inverts the data once per flop, and the pattern tool must
-take the order and inversion of each chain from the hand-off netlist. In
-functional use both ``scan_en`` and ``scan_mode`` are tied to 0.
+outputs ``scan_out[15:0]`` on the north edge. R13 has chains of 873 or 874
+flops. Chain 0 starts with the APB registers on ``apb_pclk`` and passes to
+``clk`` through a lock-up latch. The test controller of the chip drives
+``scan_en`` (shift) and ``scan_mode`` (test mode, which also lets the reset
+pins act directly) and shifts at 100 MHz on both clocks. Every scan flop
+outputs QN only, so each chain inverts the data once per flop, and the pattern
+tool must take the order and inversion of each chain from the hand-off
+netlist. In functional use both ``scan_en`` and ``scan_mode`` are tied to 0.
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from the leakage-recovery ECO database
-once it signs off, or from the best routed database while sign-off is
-pending, which the README then states. The views now built are those of R10.
+The Makefile builds the views below from the leakage-recovery ECO database of
+R13 (``build/r13/7_eco.*``). They are not committed, and they are the
+released views.
 
 ===========  ================================================================
 View         Content
 ===========  ================================================================
-GDS          the layout of the block
+GDS          the layout of the block (``7_eco.gds``)
 LEF          the abstract with pins, the M1 to M9 obstruction and the M9
-             supply straps
+             supply straps (``7_eco.lef``)
 Liberty      one timing model at each of SS (0.63 V, 100 C), TT (0.70 V,
-             25 C) and FF (0.77 V, 0 C)
+             25 C) and FF (0.77 V, 0 C) (``7_eco_ss.lib`` and so on)
 netlist      the final Verilog netlist, with the macros as black boxes
+             (``7_eco.v``)
 SPEF         the extracted parasitics at each of SS, TT and FF
 SDC          the constraints of the ``func`` and ``shift`` modes
 ===========  ================================================================
@@ -347,23 +417,24 @@ report of the ECO database are handed over with them.
 Not checked
 ===========
 
-The following items have not been checked or do not pass in R10, and each
-holds until the ECO database's sign-off replaces it.
+The following items have not been checked, do not pass, or hold with a
+reduced margin in R13.
 
-* R10 fails its own sign-off. The detailed route stopped after two passes
-  with 5,289 violations, and DRC (262 markers), LVS (266 shorts), setup
-  (-71.4 ps at SS), hold (-24.0 ps at FF), IR drop on VSS, the clock tree and
-  the port-register skew all miss.
-* In shift mode R10 misses setup by 4.17 ns on ``scan_in[0]``, which its
-  shift constraints timed against ``clk``, and hold by 153.7 ps on ``rst_n``.
-* 30 APB inputs reach logic without a port buffer in R10.
+* Hold at FF is +4.9 ps in both databases, 1.1 ps short of the 6 ps margin
+  that the chip assumes (see Hold margin at the chip).
+* The sign-off of the ECO database (R13 ECO sign-off) is recorded in
+  ``runs/r13_route.rst``. Its total power and IR drop are not repeated in
+  these notes, which give those of the closed database.
+* The DRC deck ran on 66 of 330 windows, and the 47,403 markers in 17 rules
+  that stock blocks also break were not judged (R13 sign-off). The kit has no
+  antenna rules.
 * The chip has not been timed flat with eight instances, and the Liberty views
   have not been compared with flat timing of the block.
-* The DRC deck ran on 66 of 330 windows, and the markers of 17 rules that
-  stock blocks also break were not judged. The kit has no antenna rules.
+* The port slacks of the ECO database were not extracted by interface.
 * Leakage at SS, dynamic IR drop and current density were not computed.
 * Only the R0 orientation was analysed for IR drop with the bump positions
   above.
+* The scan shift simulation has not been recorded on the R13 netlist.
 * The 8-lane build was simulated with the full testbench but not synthesised
   since R01 and not implemented.
-* No test patterns were generated. The shift simulation checks the chains only.
+* No test patterns were generated.

@@ -39,16 +39,22 @@ R12b  ca19736  global route  n/a     n/a      n/a         0            n/a     2
 R12   ca19736  detail route  +16.4   0        -3.9 (FF)   n/a          0       five passes, 2 h 43 min
 R13   ca19736  clock tree    -40.8   -116.9   +7.7        n/a          n/a     3,246 hold cells
 R13   ca19736  global route  -31.0   -31.0    +5.0        0            n/a     29 hold cells added
+R13   ca19736  detail route  -6.5    -6.5     +1.3        n/a          0       seven passes, 2 h 35 min
+R13   ca19736  route ECO     +3.1    0        +4.9        n/a          0       17 hold, 13 slew cells
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
 R03, R04 and R06 in ``r03_placement_pipelined.rst``, R05 and R07 in ``r05_scan_cts_route.rst``,
 R08 to R10 in ``r08_first_full_pass.rst``, the R10 sign-off run in ``r10_signoff.rst``, R11 in ``r11_clock_tree.rst``,
-R12 and R12b in ``r12_even_floorplan.rst``, R13 in ``r13_clock_trim.rst``, the trial of the
+R12 and R12b in ``r12_even_floorplan.rst``, the probe of R12's final database in ``r12_layout_probe.rst``,
+R13's tree in ``r13_clock_trim.rst``, its route, timing ECO and sign-off in ``r13_route.rst``, the trial of the
 leakage-recovery ECO on R10 in ``r10_leakage_eco_trial.rst``. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.
+R13's detail-route and route-ECO rows read the parasitics before the SDC, as
+sign-off does; earlier routed rows read them after it, which moves the port
+budgets (``r12_layout_probe.rst``).
 Hold is not repaired before the clock tree. R05 brought up the back-end scripts
 on the R03 placement; its global route did not converge. R08 is the first run
 to reach detailed routing.

@@ -41,8 +41,8 @@ echo "$lengths" | grep -qvE '^[0-9]+$' && fail "unreadable chain length in $chai
 # Cell models
 # ----------------------------------------------------------------------------
 
-# Yosys skips the clock gate, whose Liberty has only a statetable, so its
-# model is written here.
+# Yosys skips the clock gates, whose Liberty has only a statetable, so a
+# model is written here for each gate master of the netlist.
 libraries=""
 for vt in LVT SLVT; do
     for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
@@ -52,8 +52,12 @@ for vt in LVT SLVT; do
 done
 yosys -q -l "$work/cells.log" -p "$libraries write_verilog -noattr $work/cells.v"
 
-cat > "$work/clock_gate.v" <<'EOF'
-module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+gates=$(grep -oE '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u)
+[ -n "$gates" ] || fail "no clock gate in $netlist"
+: > "$work/clock_gate.v"
+for gate in $gates; do
+    cat >> "$work/clock_gate.v" <<EOF
+module $gate (input CLK, input ENA, input SE, output GCLK);
   reg enable;
   always @(CLK or ENA or SE)
     if (!CLK)
@@ -61,6 +65,7 @@ module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
   assign GCLK = CLK & enable;
 endmodule
 EOF
+done
 
 # ----------------------------------------------------------------------------
 # Testbench
