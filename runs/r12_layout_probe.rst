@@ -1,6 +1,6 @@
-=================================================
+==================================================
 R12 probe: layout and electrical checks, port hold
-=================================================
+==================================================
 
 What was run
 ------------
@@ -43,14 +43,14 @@ to excuse.
 Sign-off's timing of the electrical check (one corner a session, its own
 extraction) gives, in ps:
 
-====  =========  =====  =====  =====
-Mode  Check      SS     TT     FF
-====  =========  =====  =====  =====
-func  setup      +16.4  +210.6 +280.5
-func  hold       -7.4   -15.6  -20.8
-shift setup      +629.2 +740.0 +799.9
-shift hold       -7.4   -15.6  -20.8
-====  =========  =====  =====  =====
+=====  =========  ======  ======  ======
+Mode   Check      SS      TT      FF
+=====  =========  ======  ======  ======
+func   setup      +16.4   +210.6  +280.5
+func   hold       -7.4    -15.6   -20.8
+shift  setup      +629.2  +740.0  +799.9
+shift  hold       -7.4    -15.6   -20.8
+=====  =========  ======  ======  ======
 
 The worst hold at every corner is ``lg_valid`` into ``u_ingress.e0_valid``;
 at FF four more endpoints lie between -3.9 and -0.2 ps.

@@ -215,16 +215,16 @@ sign-off's register setup is 812.9 ps.
 Leakage at TT on the workload activity of sign-off's power check (``make
 eco-power``, with the activity of the first sign-off run above):
 
-=================  ============  ===========  ============  ===========
-Leakage, uW        one, before   one, after   eight, before eight, after
-=================  ============  ===========  ============  ===========
-LVT cells          129.6         100.0        1,036.7       800.2
-SLVT cells         144.4         131.3        1,155.5       1,050.3
-RVT cells          0             3.2          0             25.6
-cells              274.0         234.5        2,192.2       1,876.2
-macros (Liberty)   1,289.0       1,289.0      10,312.0      10,312.0
-total              1,563.0       1,523.5      12,504.2      12,188.2
-=================  ============  ===========  ============  ===========
+=================  ============  ===========  =============  ===========
+Leakage, uW        one, before   one, after   eight, before  eight, after
+=================  ============  ===========  =============  ===========
+LVT cells          129.6         100.0        1,036.7        800.2
+SLVT cells         144.4         131.3        1,155.5        1,050.3
+RVT cells          0             3.2          0              25.6
+cells              274.0         234.5        2,192.2        1,876.2
+macros (Liberty)   1,289.0       1,289.0      10,312.0       10,312.0
+total              1,563.0       1,523.5      12,504.2       12,188.2
+=================  ============  ===========  =============  ===========
 
 Cell leakage falls by 14.4 %. The SLVT cells, 5.8 % of the count, leak more
 than all LVT cells together after the ECO; 1,171 of them are clock-tree cells,
@@ -268,3 +268,31 @@ The swaps cost 1.0 ps of setup at SS on ``lg_valid`` into
 is 319.8 ps on ``_129846_/A`` against the 320 ps limit, 0.2 ps of margin
 where the closed database had 32 ps; the cause of that pin's rise was not
 traced.
+
+Stage times
+-----------
+
+Wall times of R13's stages, with the stages before the tree from R12 (the
+same scripts):
+
+=================================  =======  ==========
+Stage                              Threads  Wall time
+=================================  =======  ==========
+floorplan, grid                    8        1 + 5 min
+global placement                   8        19 min
+placement repair, scan             8        1 + 3 min
+clock tree                         2        13 min
+global route with repair           2        85 min
+detailed route with extraction     12       2 h 47 min
+timing ECO, incremental route      12       1 h 17 min
+final stage, views                 8        2 + 7.5 min
+leakage-recovery ECO               4        19 min
+ECO views                          4        12 min
+ECO timing, six sessions           4        12 min
+leakage before and after           4        6.4 min
+sign-off, closed database          6 jobs   46 min
+sign-off, ECO database             8 jobs   39 min
+=================================  =======  ==========
+
+The clock tree and global route ran at two threads beside other runs; R12's
+took 7 and 32 min at eight.

@@ -8,7 +8,7 @@ and accepts or resamples the draft tokens with a seeded xoshiro128+ generator. I
 
 ![Routed layout, R13 (M4 to M7 and the supply straps)](runs/layout_routed_r13.png)
 
-**Release 1.0: signed off.** R13's closed, routed database gives SIGNOFF PASS for `signoff/alcor_smp.toml`, and
+**Release 1.0 (commit 6174ec8): signed off.** R13's closed, routed database gives SIGNOFF PASS for `signoff/alcor_smp.toml`, and
 the leakage-recovery ECO database made from it gives SIGNOFF PASS for `signoff/alcor_smp_eco.toml` with the Vt mix
 met (RVT 32.0 %, SLVT 5.8 %). The hand-off views are those of the ECO database, built by make (`make eco-views`)
 and not committed. The table gives every target of the Alcor-SMP requirements against its measured figure, with
@@ -24,7 +24,7 @@ carries this table.
 | Target (Alcor-SMP requirements) | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.0 GHz | closed database, sign-off: func setup +4.2 ps at SS, +172.5 at TT, +264.3 at FF; hold +20.8, +13.3 and +4.9 ps; shift register setup +812.9 / +871.6 / +904.9 ps, hold as func. ECO database, sign-off: func setup +3.2 / +172.1 / +264.1 ps, hold +26.2 / +13.4 / +4.9 ps; shift register setup +789.0 / +858.6 / +897.2 ps, hold as func | R13 sign-off; R13 ECO sign-off |
-| Placed cells | about 50,000 planned; the locked limit plans 100,000 at synthesis and its size check allows 1.5 times that | 100,441 synthesised (95,162 logic cells, sign-off `size` passes); 104,210 placed, taps and fill aside | R13 sign-off |
+| Placed cells | about 50,000 planned; the locked limit plans 100,000 at synthesis and its size check allows 1.5 times that | 100,441 synthesised (95,162 logic cells, sign-off `size` passes); 104,210 placed, taps and fill aside, 3,292 of them hold buffers (3,246 from the tree stage, 29 from global route, 17 from the timing ECO) | R13 sign-off |
 | Sizing parameter `LANES` | 8 to 16 | 16; at 8 lanes the bench passes all twelve runs, and a conflict-free row takes 33,311 cycles (16,655 scaled to 16 lanes); 8 lanes was synthesised only in R01 (95,597 cells) | `make bench-lanes8`, commit 9cbcbd1; R01 |
 | Macros | ten SRAM macros | eight fakeregfile_128x64 banks, two fakeram7_256x34 candidate RAMs; sign-off `macros` passes | R13 sign-off |
 | Conflict-free 131,072-token row, first beat to token | at most 24,000 cycles at 16 lanes | 16,935 cycles (goal passes) | R13 sign-off |
@@ -35,7 +35,7 @@ carries this table.
 | Modes | functional and scan shift | both timed at SS, TT and FF; `constrained` and `exceptions` pass | R13 sign-off |
 | Full scan | 16 chains, with clock gating | 16 chains of 873 or 874 flops, chain 0 from `apb_pclk` into `clk` through a lock-up latch; 54 clock gates on `scan_en`; the shift simulation of the final netlist passes all 16 chains (`make scan-shift`) | R13 |
 | Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | `clk` insertion 387.0 ps, skew 48.9 ps (own clock report on the final database, placement estimate of the clock wires); sign-off: port-register skew 29.4 / 24.2 / 22.0 ps at SS / TT / FF (at most 50), clock-pin slew 40.2 ps at TT (at most 60); `apb_pclk` 160.0 and 7.3 ps | R13 sign-off, `make clock-report` |
-| Outline | 1.5:1, 54 % starting utilisation; die at most 31,600 um2 (locked goal) | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um = 31,572 um2 (goal passes), 53.3 % at the floorplan, cell area 14,729 um2 routed | R13 sign-off, R12 floorplan |
+| Outline | 1.5:1, 54 % starting utilisation; die at most 31,600 um2 (locked goal) | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um = 31,572 um2 (goal passes), 53.3 % at the floorplan; routed: cell area 14,729 um2 and macros 2,997 um2 in a core of 30,025 um2, utilisation 59.5 % (sign-off `placement`) | R13 sign-off, R12 floorplan |
 | Edges | lg_, desc_ west; sl_, res_ east; apb_, scan_ north | floorplan check passes | CI |
 | Layers | signals M1 to M7, power on M8 and M9 | sign-off `routing`: 0 violations, opens and shorts on 104,971 nets, none above M7; detailed route converged in seven passes (2 h 35 min on 12 threads), timing ECO's incremental route in four | R13 sign-off |
 | Static IR drop | 3 % per rail | VDD 1.51 % (10.6 mV), VSS 1.31 % (9.18 mV), both at bank 6, at TT on the workload power | R13 sign-off |
