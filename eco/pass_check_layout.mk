@@ -4,10 +4,14 @@
 # ============================================================================
 
 # The ECO starts from the leakage-recovery ECO database in BUILD_DIR and
-# writes 8_pass.* beside it. Every run is pinned to four threads, so that the
-# placement, repair and router results repeat.
+# writes 8_pass.* beside it. Every run is pinned to four threads, the detailed
+# route to eight, so that the placement, repair and router results repeat.
 PASS_THREADS   := 4
 PASS_OPENROAD  := THREADS=$(PASS_THREADS) openroad -exit -no_init -threads $(PASS_THREADS)
+
+# The detailed route runs at the flow's eight threads, as the route ECO does.
+PASS_ROUTE_THREADS := 8
+PASS_ROUTE_OPENROAD := THREADS=$(PASS_ROUTE_THREADS) openroad -exit -no_init -threads $(PASS_ROUTE_THREADS)
 PASS_SYNTH_DIR := $(BUILD_DIR)/pass_synth
 PASS_CORNERS   := ss tt ff
 PASS_MODES     := func shift
@@ -21,7 +25,8 @@ PASS_LIBERTY    = $(foreach vt,LVT SLVT RVT,$(PASS_LIB_DIR)/asap7sc7p5t_AO_$(vt)
 PASS_LEF        = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 
-.PHONY: pass-check-synth pass-check-eco pass-check-views pass-check-timing pass-check-vt pass-check-scan-shift
+.PHONY: pass-check-synth pass-check-eco pass-check-views pass-check-timing pass-check-vt pass-check-power \
+        pass-check-scan-shift
 
 pass-check-synth: $(PASS_SYNTH_DIR)/1_synth.v
 
@@ -67,7 +72,7 @@ $(BUILD_DIR)/8_pass_scan_chains.txt: $(BUILD_DIR)/8_1_pass_grt.odb ;
 
 # Detailed route of the changed nets
 $(BUILD_DIR)/8_pass.odb: $(BUILD_DIR)/8_1_pass_grt.odb $(call stamps,eco/pass_check/route.tcl)
-	$(call run,$(PASS_OPENROAD) eco/pass_check/route.tcl,8_2_pass_route)
+	$(call run,$(PASS_ROUTE_OPENROAD) eco/pass_check/route.tcl,8_2_pass_route)
 	@grep '^pass_check:' $(REPORTS_DIR)/8_2_pass_route.txt
 
 $(BUILD_DIR)/8_pass.v $(BUILD_DIR)/8_pass.def: $(BUILD_DIR)/8_pass.odb ;
@@ -120,6 +125,11 @@ pass-check-vt: $(BUILD_DIR)/8_pass.odb
 	@mkdir -p $(REPORTS_DIR)
 	@$(PYTHON_EXE) scripts/vt_share.py $< --recovered --classes > $(REPORTS_DIR)/8_pass_vt.txt; \
 	status=$$?; cat $(REPORTS_DIR)/8_pass_vt.txt; exit $$status
+
+# Leakage and power at TT before and after the ECO, with the leakage-recovery
+# ECO's power script. The activity is the frozen design's workload, so the new
+# cells take the default activity; leakage does not depend on it.
+pass-check-power: $(REPORTS_DIR)/7_eco_power_tt.txt $(REPORTS_DIR)/8_pass_power_tt.txt
 
 # The new registers are stitched into the chains, so the shift runs on the
 # ECO netlist with the ECO's chain file.

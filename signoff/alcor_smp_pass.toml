@@ -16,6 +16,15 @@ patience = 4
 
 [vars]
 pass_check = "build/pass_check"
+results    = "build/alcor_smp"
+
+# The logic reference is the patched RTL synthesised by the frozen script
+# (make pass-check-synth). The ECO database is the leakage-recovery ECO
+# database of release 1.0.1 with the second-pass check added.
+[files]
+synth = "$results/pass_synth/1_synth.v"
+odb   = "$results/8_pass.odb"
+gds   = "$results/8_pass.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -229,4 +238,12 @@ fails = "bench:run/test=buffer_reuse"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# The layout tables follow here: [files] synth, odb and gds, [frozen], and the goals on cells and nets.
+# The ECO adds the second-pass check to the leakage-recovery ECO database of
+# release 1.0.1 and keeps every cell of it where it stands. What it keeps and
+# the bounds on what it changes are derived in the specification (Second-pass
+# check ECO).
+[frozen]
+start  = "$results/7_eco.odb"
+keep   = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["u_pass_check.*", "pass_check*"]
+reason = "the second-pass check is new logic: the smp_pass_check registers and the cells, nets, clock and scan-enable buffers that the ECO adds under the pass_check prefix"

@@ -34,6 +34,12 @@ set enable_group    24
 set place_rounds    40
 set place_fanout    24
 
+# Read buffers on the fan-in nets of the start (ps, pins, cells)
+set read_slack_ps   60.0
+set read_slew_ps    150.0
+set read_loads      2
+set read_buffer_cap 220
+
 # Repair margins of the route ECO, in ps and percent
 set hold_margin     7
 set slew_margin     10
@@ -63,8 +69,14 @@ set flow_scan_free 1
 read_sdc $flow_dir/../../constraints/alcor_smp_func.sdc
 set_propagated_clock [all_clocks]
 
-# scan_en is held in every sign-off mode, as in the route ECO.
+# scan_en is held in every sign-off mode, as in the route ECO. scan_mode is
+# held at 0 as in sign-off's functional mode: left free, the flow's SDC
+# times rst_n through the test-mode reset bypass against the 1 ns reset
+# budget, a path that no sign-off mode has (0 in func, 10 ns clocks in
+# shift), and on which the leakage-recovery ECO spent slack. The scan-input
+# paths of shift stay timed, since scan_en is free.
 set_false_path -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -86,6 +98,18 @@ proc worst_slacks {} {
 
 note "pass_check: $input read at [expr {[clock seconds] - $started}] s"
 note "pass_check: before: [worst_slacks]"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports_dir/8_1_pass_before_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports_dir/8_1_pass_before_hold.txt
+
+# Setup slack and slew of every driver pin of the start, in ps, for the
+# choice of the fan-in nets that get a read buffer
+proc start_pin_figures {pin_name} {
+    set pin [get_pins $pin_name]
+    set slack [get_property $pin slack_max]
+    set slew  [get_property $pin slew_max]
+    return [list [expr {$slack eq "" || $slack eq "INF" ? 1e6 : double($slack)}] \
+                 [expr {$slew eq "" ? 0.0 : double($slew)}]]
+}
 
 # Every cell of the start and its place, for the counts at the end
 array set start_place {}
@@ -119,6 +143,10 @@ proc centre {inst} {
 
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc pin_of {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 
 proc net_driver {net} {
@@ -432,19 +460,50 @@ foreach iterm $read_pins {
 }
 note "pass_check: $moved_reads reads moved to a nearer buffered copy"
 
+# A net of the start that the new cells read keeps its own timing when the
+# new loads hang on a buffer beside its driver: the net then gains one input
+# pin and a short wire. The buffers count towards the cells added, so only
+# the nets where the load matters get one: a driver whose setup slack at SS
+# is under read_slack_ps, or whose slew is over read_slew_ps, or that drives
+# more than read_loads new pins. The rest read the net directly.
+set read_nets [dict create]
+foreach iterm $read_pins {
+    dict lappend read_nets [$iterm getNet] $iterm
+}
+set candidates {}
+dict for {net pins} $read_nets {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    lassign [start_pin_figures [pin_of $driver]] slack slew
+    if {$slack < $read_slack_ps || $slew > $read_slew_ps || [llength $pins] > $read_loads} {
+        lappend candidates [list $slack $net $driver $pins]
+    }
+}
+set read_buffers {}
+foreach candidate [lsort -real -index 0 $candidates] {
+    if {[llength $read_buffers] >= $read_buffer_cap} break
+    lassign $candidate slack net driver pins
+    set index [llength $read_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "pass_check_read_$index"]
+    lassign [centre [$driver getInst]] px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    set copy [odb::dbNet_create $block "pass_check_read_net_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $copy
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $copy
+    }
+    lappend read_buffers $buffer
+    lappend added $buffer
+    dict set is_new $buffer 1
+}
+note "pass_check: [dict size $read_nets] start nets read, [llength $candidates] of them critical, [llength $read_buffers] read buffers added"
+
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
-
-# Arrival of a clock pin or net driver at SS, in ps
-proc arrival {pin_name} {
-    set value [get_property [get_pins $pin_name] arrival_max_rise]
-    return [expr {$value eq "" ? "" : [sta::time_sta_ui $value]}]
-}
-
-proc pin_of {iterm} {
-    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-}
 
 # A register on a clock of the start joins the leaf of the nearest register
 # that shares that clock in the new netlist, a few new sinks a leaf.
@@ -474,67 +533,69 @@ foreach entry $clock_refs {
     [$inst findITerm CLK] connect $chosen
 }
 
-# A new clock gate joins the clock net near it whose arrival, with the
-# gate's own delay, comes closest to the mean arrival of the registers, as
-# a gate of the built tree would.
-set register_arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} continue
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne ""} {
-        lappend register_arrivals [sta::time_sta_ui $value]
+# Each gate of the built tree drives its registers through a BUFx16f, the
+# tree's only buffer. A new gate gets one at the centre of its registers, so
+# that its clock keeps the slew and the insertion delay of the tree.
+set clock_buffers {}
+set gate_buffer [dict create]
+foreach entry $gate_clocks {
+    set inst [lindex $entry 0]
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [$gated getITerms] [$inst findITerm GCLK]]
+    set x 0; set y 0
+    foreach iterm $sinks {
+        lassign [centre [$iterm getInst]] px py
+        incr x $px; incr y $py
+    }
+    set index [llength $clock_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "pass_check_clkbuf_$index"]
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    # The gate stands beside its buffer, as the tree's gates stand beside
+    # their roots, so that the gated net is short.
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks] + [[$inst getMaster] getHeight]}]
+    set leaf [odb::dbNet_create $block "pass_check_clknet_$index"]
+    $leaf setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $leaf
+    lappend clock_buffers $buffer
+    dict set gate_buffer $inst $buffer
+    lappend added $buffer
+    dict set is_new $buffer 1
+    note "pass_check: clock gate [$inst getName] drives [llength $sinks] registers through [$buffer getName]"
+}
+
+# A new clock gate hangs where the gates of the built tree hang: on the
+# clock input net of the nearest gate of the start. Its branch, one gate and
+# one buffer, is then a little shorter than theirs (one gate and three
+# buffer levels), so its registers are clocked no later than the others.
+set start_gate_list {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $is_new $inst]} {
+        lappend start_gate_list $inst
     }
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-note [format "pass_check: mean clock arrival at the registers %.1f ps at SS" $mean_arrival]
-
 foreach entry $gate_clocks {
     lassign $entry inst clock
     set here [centre $inst]
-    set siblings [dict get $eco_clocks $clock]
-
-    # The clock nets above the sibling registers, up to three buffers
-    set nets [dict create]
-    foreach sibling $siblings {
-        set net [[[find_inst $sibling] findITerm CLK] getNet]
-        for {set level 0} {$level < 3} {incr level} {
-            set driver [net_driver $net]
-            if {$driver eq ""} break
-            set cell [$driver getInst]
-            dict set nets $net [centre $cell]
-            if {![string match BUF* [[$cell getMaster] getName]]} break
-            set net [[$cell findITerm A] getNet]
-        }
-    }
-
-    # The gate is first hung on the nearest net to learn its own delay.
-    set nearest ""
-    foreach net [dict keys $nets] {
-        set gap [distance $here [dict get $nets $net]]
-        if {$nearest eq "" || $gap < $nearest_gap} {
-            set nearest $net
-            set nearest_gap $gap
-        }
-    }
-    [$inst findITerm CLK] connect $nearest
-    set gate_delay [expr {[arrival [pin_of [$inst findITerm GCLK]]] - [arrival [pin_of [$inst findITerm CLK]]]}]
-
     set best ""
-    foreach net [dict keys $nets] {
-        set gap [distance $here [dict get $nets $net]]
-        if {$gap > $nearest_gap + [ord::microns_to_dbu 30]} continue
-        set time [arrival [pin_of [net_driver $net]]]
-        if {$time eq ""} continue
-        set error [expr {abs($time + $gate_delay - $mean_arrival)}]
-        if {$best eq "" || $error < $best_error} {
+    foreach other $start_gate_list {
+        set net [[$other findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set gap [distance $here [centre $other]]
+        if {$best eq "" || $gap < $best_gap} {
             set best $net
-            set best_error $error
+            set best_gap $gap
+            set best_gate $other
         }
     }
-    [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $best
-    note [format "pass_check: clock gate %s on %s, %.1f ps from the mean arrival" \
-              [$inst getName] [$best getName] $best_error]
+    note [format "pass_check: clock gate %s on %s, beside gate %s of the start (%.1f um)" \
+              [$inst getName] [$best getName] [$best_gate getName] [ord::dbu_to_microns $best_gap]]
 }
 note "pass_check: new registers on [dict size $leaf_use] clock leaves"
 
@@ -676,8 +737,8 @@ for {set c 0} {$c < 16} {incr c} {
         if {$inst eq "NULL"} {
             error "pass_check: chain $c lists $name, which is not in the database"
         }
-        set input [$inst findITerm [expr {$lockup ? "D" : "SI"}]]
-        if {$previous ne "" && [shift_source $input] ne $previous} {
+        set scan_input [$inst findITerm [expr {$lockup ? "D" : "SI"}]]
+        if {$previous ne "" && [shift_source $scan_input] ne $previous} {
             error "pass_check: chain $c does not shift from [$previous getName] to $name"
         }
         if {$lockup} {
@@ -685,7 +746,7 @@ for {set c 0} {$c < 16} {incr c} {
             set chain_links {}
         } else {
             if {$previous ne "" && ![string match DLL* [[$previous getMaster] getName]]} {
-                lappend chain_links [list $previous $input]
+                lappend chain_links [list $previous $scan_input]
             }
             incr count
         }
@@ -796,9 +857,20 @@ for {set c 0} {$c < 16} {incr c} {
     lassign $best from target segment
     set splice_wire [expr {$splice_wire + $best_cost}]
 
-    # from -> segment -> target
+    # from -> head buffer -> segment -> end buffer -> target. The head
+    # buffer stands beside the stage before the segment, so that the start's
+    # net gains one short branch and the hold repair may work on the rest.
     set net [$target getNet]
     $target disconnect
+    set head [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "pass_check_scan_head_$c"]
+    lassign [centre $from] px py
+    $head setLocation $px $py
+    $head setPlacementStatus PLACED
+    [$head findITerm A] connect $net
+    set net [odb::dbNet_create $block "pass_check_scan_start_$c"]
+    [$head findITerm Y] connect $net
+    lappend added $head
+    dict set is_new $head 1
     foreach inst $segment {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
@@ -808,7 +880,18 @@ for {set c 0} {$c < 16} {incr c} {
         set net [$output getNet]
         dict set spliced $inst $c
     }
+    # The segment ends on a buffer of its own beside the stage that it feeds,
+    # so that no net of the repair drives an input of the start.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "pass_check_scan_buf_$c"]
+    lassign [centre [$target getInst]] px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "pass_check_scan_end_$c"]
+    [$buffer findITerm Y] connect $net
     $target connect $net
+    lappend added $buffer
+    dict set is_new $buffer 1
     dict set splice_points $c [list [$from getName] $segment]
 }
 if {[dict size $spliced] != [llength $registers]} {
@@ -884,6 +967,35 @@ foreach net [$block getNets] {
     }
 }
 
+# A touched net that also feeds a cell of the start is held as well: the
+# repair would buffer in front of that held cell, which it cannot rewire
+# (RSZ-3006). These are the fan-in nets that the new cells read; the scan
+# segments end on a buffer of their own, so no new driver feeds the start.
+set fanin_nets {}
+foreach net [dict keys $touched] {
+    if {[$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $is_new [$iterm getInst]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+            lappend fanin_nets $net
+            break
+        }
+    }
+}
+set new_driven 0
+foreach net $fanin_nets {
+    set driver [net_driver $net]
+    if {$driver ne "" && [dict exists $is_new [$driver getInst]] &&
+        ![string match pass_check_scan_end_* [$net getName]]} {
+        incr new_driven
+    }
+}
+if {$new_driven} {
+    error "pass_check: $new_driven nets of new drivers other than the scan segment ends feed cells of the start"
+}
+note "pass_check: [llength $fanin_nets] nets into cells of the start held (fan-in and scan segment ends), [expr {[dict size $touched] - [llength $fanin_nets]}] nets free for repair"
+
 # The new nets and the start nets that changed are estimated from the
 # placement. The others keep their extracted parasitics.
 estimate_parasitics -placement
@@ -901,8 +1013,35 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations $repair_iterations
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $hold_cells
+
+# The scan input that a segment ends on belongs to the start, so the repair
+# cannot buffer in front of it. Where its hold slack at FF is under the
+# margin, the segment's end buffer takes the next slower hold cell.
+set end_cells [concat BUFx2_ASAP7_75t_L $hold_cells]
+set end_swaps 0
+for {set c 0} {$c < 16} {incr c} {
+    set buffer [$block findInst "pass_check_scan_buf_$c"]
+    if {$buffer eq "NULL"} continue
+    set sink ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sink [pin_of $iterm]
+        }
+    }
+    set step 0
+    while {$step < [llength $end_cells] - 1} {
+        set slack [get_property [get_pins $sink] slack_min]
+        if {$slack eq "" || $slack eq "INF" || double($slack) >= $hold_margin} break
+        incr step
+        $buffer swapMaster [$db findMaster [lindex $end_cells $step]]
+        incr end_swaps
+    }
+    set slack [get_property [get_pins $sink] slack_min]
+    note [format "pass_check: chain %d ends on %s through %s, hold slack %s ps" $c $sink \
+              [[$buffer getMaster] getName] $slack]
+}
 
 foreach inst $held_insts {
     $inst setDoNotTouch 0
@@ -1024,6 +1163,11 @@ foreach corner $corners {
 }
 note "pass_check: on global routes: [worst_slacks]"
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/8_1_pass_electrical.txt
+
+# Release 1.0.1 keeps every slew 10 % inside the kit's limit (Timing margins),
+# so the pins over 288 ps are listed as well.
+set_max_transition 288 [current_design]
+report_check_types -max_slew -violators > $reports_dir/8_1_pass_slew_margin.txt
 foreach corner $corners {
     report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports_dir/8_1_pass_setup_$corner.txt
     report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/8_1_pass_hold_$corner.txt
