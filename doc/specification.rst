@@ -1198,6 +1198,65 @@ stay 10 % inside its limit. A swap that breaks either is backed out, as one
 that breaks a timing guard is. The setup guard of 5 ps covers the port
 reference registers, which sign-off picks in each corner's session of its own.
 
+Second-pass check ECO
+=====================
+
+Release 1.1 adds the second-pass check (section Second-pass check) to the
+leakage-recovery ECO database of release 1.0.1, the database that was handed
+off, by the all-layer ECO ``eco/pass_check/eco.tcl``. The block has no spare
+cells, so the new logic is new cells in the rows and on every layer, and not a
+metal-only change. The frozen RTL, flow scripts and databases of release 1.0.1
+stay as they are, and make still builds them.
+
+Method
+------
+
+The patched RTL is synthesised by the frozen synthesis script. The netlist
+comparison (``eco/pass_check/cones.py``) finds the cells that the database
+lacks: a register of the new netlist that the database does not have, and the
+fan-in of each of its inputs back to signals that the database already
+carries, which are found by simulating both netlists on the same random
+values. The tie cell that held result bit 31 low is removed, and the new
+result register drives the port in its place. Every other cell of the start
+keeps its master, its place and its connections, except that
+
+* a new register joins the clock leaf of the nearest register of its clock,
+  at most four new sinks a leaf, or, behind one of the three new clock gates,
+  the gate's own BUFx16f, the tree's only buffer. A new gate hangs on the
+  clock input net of the nearest gate of the start, as the tree's gates do;
+* a new register's scan enable joins the net of the nearest scan flop of the
+  start, at most four to a net, or a BUFx4 of its own on the net above it;
+* the chains gain the new registers so that they stay 16 and within one flop
+  of each other's length. Each chain's new registers form one segment,
+  spliced in where it adds the least wire, between a BUFx2 beside the stage
+  before it and a BUFx2 beside the stage after it;
+* a net of the start that the new cells read gains their input pins, or, where
+  its driver's setup slack at SS is under 60 ps, its slew over 150 ps or it
+  drives more than two new pins, a BUFx2 beside its driver that feeds them.
+
+New cells are placed at the mean position of the cells they connect to and
+legalised with every cell of the start locked. The repair works only on the
+new nets, with every cell of the start and every net that feeds a cell of the
+start held: slew and capacitance to 10 % of margin, setup at SS, and hold to
+the 7 ps of section Timing margins at FF. A scan input of the start that a
+segment ends on is repaired by giving the segment's end buffer a slower hold
+cell. The session times the functional SDC with ``scan_en`` free and
+``scan_mode`` held at 0, as sign-off's functional mode does, so that the scan
+input paths are repaired with the functional ones. Each net whose pins
+changed loses its wires, and global and detailed routing route those nets
+again among the wires of the start.
+
+Frozen design and bounds
+------------------------
+
+The ECO's sign-off configuration (``signoff/alcor_smp_pass.toml``) keeps the
+limits of the block and compares the ECO database with its start. It keeps
+the logic, the placement and the clock tree of the start outside the new
+logic, which is named under ``frozen.except``, and the ports, their pins, pin
+order and the outline. Its goals bound what the method changes:
+
+PASS_CHECK_BOUNDS
+
 Verification
 ============
 

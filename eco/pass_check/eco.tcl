@@ -1093,7 +1093,10 @@ foreach entry $filler_list {
     $inst setPlacementStatus PLACED
     incr restored
 }
-filler_placement -prefix PASS_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# The leakage-recovery ECO left RVT cells beside the gaps, so the RVT
+# fillers join the flow's two flavours.
+filler_placement -prefix PASS_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                                       FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 note "pass_check: [expr {[llength $filler_list] - $restored}] fillers under new cells, the rest back in place"
 global_connect
 check_placement -verbose
