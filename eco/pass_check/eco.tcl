@@ -1066,38 +1066,32 @@ note "pass_check: repair added [llength $repaired] cells"
 set shift [legalise $added]
 note [format "pass_check: repair cells placed, largest legalising move %.1f um" $shift]
 
-# Fillers back in place where nothing new stands, new ones in what is left
-set covered [dict create]
-foreach inst $added {
-    set box [$inst getBBox]
-    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach entry $filler_list {
-    lassign $entry name master_name x y orient
-    set master [$db findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set free 1
-    if {[dict exists $covered $y]} {
-        foreach span [dict get $covered $y] {
-            if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-                set free 0
-                break
-            }
-        }
-    }
-    if {!$free} continue
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
+# The rows are filled again. The filler placer does not see fillers that are
+# already placed, so it fills every gap, and a filler that comes out where
+# a filler of the start stood, with the same master, takes that filler's
+# name back. The others keep the PASS_FILLER_ prefix.
 # The leakage-recovery ECO left RVT cells beside the gaps, so the RVT
 # fillers join the flow's two flavours.
 filler_placement -prefix PASS_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                                        FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-note "pass_check: [expr {[llength $filler_list] - $restored}] fillers under new cells, the rest back in place"
+set old_fillers [dict create]
+foreach entry $filler_list {
+    lassign $entry name master_name x y orient
+    dict set old_fillers "$x $y $master_name" $name
+}
+set renamed 0
+set new_fillers 0
+foreach inst [$block getInsts] {
+    if {![string match PASS_FILLER_* [$inst getName]]} continue
+    set key "[join [$inst getLocation]] [[$inst getMaster] getName]"
+    if {[dict exists $old_fillers $key]} {
+        $inst rename [dict get $old_fillers $key]
+        incr renamed
+    } else {
+        incr new_fillers
+    }
+}
+note "pass_check: fillers: [llength $filler_list] in the start, $renamed back under their names, [expr {[llength $filler_list] - $renamed}] gone, $new_fillers new"
 global_connect
 check_placement -verbose
 
