@@ -34,6 +34,11 @@ set enable_group    24
 set place_rounds    40
 set place_fanout    24
 
+# Delay buffers of a new clock gate's branch: a BUFx16f adds about 12 ps at
+# FF, and a branch takes at most eight
+set delay_step_ps    12.0
+set delay_buffer_cap 8
+
 # Read buffers on the fan-in nets of the start (ps, pins, cells)
 set read_slack_ps   60.0
 set read_slew_ps    150.0
@@ -598,6 +603,71 @@ foreach entry $gate_clocks {
               [$inst getName] [$best getName] [$best_gate getName] [ord::dbu_to_microns $best_gap]]
 }
 note "pass_check: new registers on [dict size $leaf_use] clock leaves"
+
+# The start's gates reach their registers through three buffer levels below
+# their root, the new gates through one buffer, so the new registers would be
+# clocked about 60 ps early at FF, which costs hold where a new register
+# feeds a register of the start. Each new gate's branch gets BUFx16f delay
+# buffers, as the tree's own delay chains, until the mean early arrival of
+# its registers at FF is within half a buffer of the start registers' mean.
+# The new clock nets are estimated from the placement for this, the start's
+# nets keep their extracted parasitics.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner [file rootname $input]_$corner.spef
+}
+proc mean_arrivals {pins} {
+    set late 0.0; set soon 0.0; set count 0
+    foreach pin $pins {
+        set a [get_property $pin arrival_max_rise]
+        set b [get_property $pin arrival_min_rise]
+        if {$a eq "" || $b eq ""} continue
+        set late [expr {$late + $a}]
+        set soon [expr {$soon + $b}]
+        incr count
+    }
+    return [list [expr {$late / $count}] [expr {$soon / $count}]]
+}
+set start_clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $macros} continue
+    if {[dict exists $is_new [sta::sta_to_db_inst $cell]]} continue
+    lappend start_clock_pins $pin
+}
+lassign [mean_arrivals $start_clock_pins] mean_late mean_soon
+note [format "pass_check: start registers' mean clock arrival %.1f ps at SS, %.1f ps at FF" $mean_late $mean_soon]
+foreach entry $gate_clocks {
+    set inst [lindex $entry 0]
+    set leaf_buffer [dict get $gate_buffer $inst]
+    set sink_pins {}
+    foreach iterm [[[$leaf_buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sink_pins [get_pins [pin_of $iterm]]
+        }
+    }
+    set count 0
+    while {1} {
+        lassign [mean_arrivals $sink_pins] late soon
+        if {$mean_soon - $soon <= $delay_step_ps / 2 || $count >= $delay_buffer_cap} break
+        set delay [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "pass_check_clkdelay_[llength $clock_buffers]"]
+        $delay setLocation {*}[$leaf_buffer getLocation]
+        $delay setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "pass_check_clkdelay_net_[llength $clock_buffers]"]
+        $net setSigType CLOCK
+        set above [[$leaf_buffer findITerm A] getNet]
+        [$leaf_buffer findITerm A] disconnect
+        [$delay findITerm A] connect $above
+        [$delay findITerm Y] connect $net
+        [$leaf_buffer findITerm A] connect $net
+        lappend clock_buffers $delay
+        lappend added $delay
+        dict set is_new $delay 1
+        incr count
+    }
+    note [format "pass_check: clock gate %s: %d delay buffers, its registers' mean arrival %.1f ps at SS (%+.1f), %.1f ps at FF (%+.1f)" \
+              [$inst getName] $count $late [expr {$late - $mean_late}] $soon [expr {$soon - $mean_soon}]]
+}
 
 # ----------------------------------------------------------------------------
 # Scan enables
