@@ -250,15 +250,37 @@ except = [
     # that the ECO adds under the pass_check prefix, and the three new
     # registers of the flag's path in smp_ctrl, smp_sampler and smp_egress
     "u_pass_check.*", "pass_check*",
-    "u_ctrl.pass2_pass_err*", "u_sampler.row_pass_err*", "u_egress.res_data?31?*",
+    "u_ctrl.pass2_pass_err*", "u_sampler.row_pass_err*", "u_egress.res_data[31]*",
     # Result bit 31: its tie cell is removed and the new result register
     # drives the port
-    "alcor_smp_6246", "res_data?31?",
+    "alcor_smp_6246", "res_data[31]",
     # The stage of each chain after its spliced segment: its scan input now
     # comes from the segment's last new register
-    "u_ingress.e0_data?5?", "u_steer.s2_carry?18?", "u_steer.s1_exp?453?", "u_steer.s1_exp?440?",
-    "u_steer.s1_exp?357?", "g_lane?2?.u_lane.q?15?", "u_egress.credit_return", "u_bin_queue.out_word?66?",
-    "u_bin_queue.out_word?64?", "g_lane?12?.u_lane.q?4?", "u_steer.s1_addr?53?", "u_max.a_max?43?",
-    "u_egress.e4_q?83?", "u_egress.entry?1??91?", "u_egress.entry?6??114?", "u_egress.entry?2??146?",
+    "u_ingress.e0_data[5]", "u_steer.s2_carry[18]", "u_steer.s1_exp[453]", "u_steer.s1_exp[440]",
+    "u_steer.s1_exp[357]", "g_lane[2].u_lane.q[15]", "u_egress.credit_return", "u_bin_queue.out_word[66]",
+    "u_bin_queue.out_word[64]", "g_lane[12].u_lane.q[4]", "u_steer.s1_addr[53]", "u_max.a_max[43]",
+    "u_egress.e4_q[83]", "u_egress.entry[1][91]", "u_egress.entry[6][114]", "u_egress.entry[2][146]",
 ]
 reason = "the second-pass check is new logic (the smp_pass_check registers, the flag's registers in smp_ctrl, smp_sampler and smp_egress, and the ECO's cells and buffers under the pass_check prefix); result bit 31 loses its tie cell to the new result register; and the stage after each chain's new segment takes its scan input from that segment, which the ECO's scan stitching chooses (eco/pass_check/eco.tcl reports each chain's end)"
+
+# Bounds on the change, derived in the specification (Second-pass check ECO,
+# Frozen design and bounds) from the size of the change
+[[goal]]
+figure = "cells_added"
+max    = 1042
+
+[[goal]]
+figure = "cells_removed"
+max    = 1
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1450

@@ -1010,61 +1010,75 @@ global_connect
 # no new cell touches is held, so the repair buffers and sizes the new nets
 # and the start nets that gained a load, and leaves the rest as it signed
 # off.
-set touched [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched $net 1
+proc hold_start {} {
+    global block added is_new port_nets held_insts held_nets fanin_nets touched
+    set touched [dict create]
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched $net 1
+            }
         }
     }
-}
-foreach net [dict values $port_nets] {
-    dict set touched $net 1
-}
-set held_insts {}
-foreach inst [$block getInsts] {
-    if {![dict exists $is_new $inst] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
+    foreach net [dict values $port_nets] {
+        dict set touched $net 1
     }
+    set held_insts {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $is_new $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $touched $net] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+
+    # A touched net that also feeds a cell of the start is held as well: the
+    # repair would buffer in front of that held cell, which it cannot rewire
+    # (RSZ-3006). These are the fan-in nets that the new cells read; the scan
+    # segments end on a buffer of their own, so no new driver feeds the start.
+    set fanin_nets {}
+    foreach net [dict keys $touched] {
+        if {[$net isDoNotTouch]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $is_new [$iterm getInst]]} {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+                lappend fanin_nets $net
+                break
+            }
+        }
+    }
+    set new_driven 0
+    foreach net $fanin_nets {
+        set driver [net_driver $net]
+        if {$driver ne "" && [dict exists $is_new [$driver getInst]] &&
+            ![string match pass_check_scan_end_* [$net getName]]} {
+            incr new_driven
+        }
+    }
+    if {$new_driven} {
+        error "pass_check: $new_driven nets of new drivers other than the scan segment ends feed cells of the start"
+    }
+    note "pass_check: [llength $fanin_nets] nets into cells of the start held (fan-in and scan segment ends), [expr {[dict size $touched] - [llength $fanin_nets]}] nets free for repair"
 }
-set held_nets {}
-foreach net [$block getNets] {
-    if {![dict exists $touched $net] && ![$net isSpecial] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
+
+proc release_start {} {
+    foreach inst $::held_insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $::held_nets {
+        $net setDoNotTouch 0
     }
 }
 
-# A touched net that also feeds a cell of the start is held as well: the
-# repair would buffer in front of that held cell, which it cannot rewire
-# (RSZ-3006). These are the fan-in nets that the new cells read; the scan
-# segments end on a buffer of their own, so no new driver feeds the start.
-set fanin_nets {}
-foreach net [dict keys $touched] {
-    if {[$net isDoNotTouch]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $is_new [$iterm getInst]]} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-            lappend fanin_nets $net
-            break
-        }
-    }
-}
-set new_driven 0
-foreach net $fanin_nets {
-    set driver [net_driver $net]
-    if {$driver ne "" && [dict exists $is_new [$driver getInst]] &&
-        ![string match pass_check_scan_end_* [$net getName]]} {
-        incr new_driven
-    }
-}
-if {$new_driven} {
-    error "pass_check: $new_driven nets of new drivers other than the scan segment ends feed cells of the start"
-}
-note "pass_check: [llength $fanin_nets] nets into cells of the start held (fan-in and scan segment ends), [expr {[dict size $touched] - [llength $fanin_nets]}] nets free for repair"
+hold_start
 
 # The new nets and the start nets that changed are estimated from the
 # placement. The others keep their extracted parasitics.
@@ -1089,36 +1103,35 @@ set_dont_use $hold_cells
 # The scan input that a segment ends on belongs to the start, so the repair
 # cannot buffer in front of it. Where its hold slack at FF is under the
 # margin, the segment's end buffer takes the next slower hold cell.
-set end_cells [concat BUFx2_ASAP7_75t_L $hold_cells]
-set end_swaps 0
-for {set c 0} {$c < 16} {incr c} {
-    set buffer [$block findInst "pass_check_scan_buf_$c"]
-    if {$buffer eq "NULL"} continue
-    set sink ""
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set sink [pin_of $iterm]
+proc fix_scan_ends {} {
+    global block db hold_cells hold_margin
+    set end_cells [concat BUFx2_ASAP7_75t_L $hold_cells]
+    set end_swaps 0
+    for {set c 0} {$c < 16} {incr c} {
+        set buffer [$block findInst "pass_check_scan_buf_$c"]
+        if {$buffer eq "NULL"} continue
+        set sink ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink [pin_of $iterm]
+            }
         }
-    }
-    set step 0
-    while {$step < [llength $end_cells] - 1} {
+        set step [lsearch -exact $end_cells [[$buffer getMaster] getName]]
+        while {$step < [llength $end_cells] - 1} {
+            set slack [get_property [get_pins $sink] slack_min]
+            if {$slack eq "" || $slack eq "INF" || double($slack) >= $hold_margin} break
+            incr step
+            $buffer swapMaster [$db findMaster [lindex $end_cells $step]]
+            incr end_swaps
+        }
         set slack [get_property [get_pins $sink] slack_min]
-        if {$slack eq "" || $slack eq "INF" || double($slack) >= $hold_margin} break
-        incr step
-        $buffer swapMaster [$db findMaster [lindex $end_cells $step]]
-        incr end_swaps
+        note [format "pass_check: chain %d ends on %s through %s, hold slack %s ps" $c $sink \
+                  [[$buffer getMaster] getName] $slack]
     }
-    set slack [get_property [get_pins $sink] slack_min]
-    note [format "pass_check: chain %d ends on %s through %s, hold slack %s ps" $c $sink \
-              [[$buffer getMaster] getName] $slack]
 }
+fix_scan_ends
 
-foreach inst $held_insts {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
+release_start
 
 set repaired {}
 foreach inst [$block getInsts] {
@@ -1136,34 +1149,6 @@ note "pass_check: repair added [llength $repaired] cells"
 set shift [legalise $added]
 note [format "pass_check: repair cells placed, largest legalising move %.1f um" $shift]
 
-# The rows are filled again. The filler placer does not see fillers that are
-# already placed, so it fills every gap, and a filler that comes out where
-# a filler of the start stood, with the same master, takes that filler's
-# name back. The others keep the PASS_FILLER_ prefix.
-# The leakage-recovery ECO left RVT cells beside the gaps, so the RVT
-# fillers join the flow's two flavours.
-filler_placement -prefix PASS_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-                                       FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set old_fillers [dict create]
-foreach entry $filler_list {
-    lassign $entry name master_name x y orient
-    dict set old_fillers "$x $y $master_name" $name
-}
-set renamed 0
-set new_fillers 0
-foreach inst [$block getInsts] {
-    if {![string match PASS_FILLER_* [$inst getName]]} continue
-    set key "[join [$inst getLocation]] [[$inst getMaster] getName]"
-    if {[dict exists $old_fillers $key]} {
-        $inst rename [dict get $old_fillers $key]
-        incr renamed
-    } else {
-        incr new_fillers
-    }
-}
-note "pass_check: fillers: [llength $filler_list] in the start, $renamed back under their names, [expr {[llength $filler_list] - $renamed}] gone, $new_fillers new"
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Incremental global route
@@ -1194,6 +1179,83 @@ foreach net [dict keys $rerouted] {
 note "pass_check: wires of $wires nets removed, [dict size $rerouted] nets to route"
 
 global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Hold on the global routes
+# ----------------------------------------------------------------------------
+
+# The new clock branches and scan links time differently on the global
+# routes than on the placement estimate, so hold is checked again on the
+# global routes and repaired in the same way, on the new nets only, before
+# the rows are filled.
+estimate_parasitics -global_routing
+foreach corner $corners {
+    read_spef -corner $corner [file rootname $input]_$corner.spef
+}
+note "pass_check: on global routes, before the second hold repair: [worst_slacks]"
+array unset master_before
+array set master_before {}
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+hold_start
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use $hold_cells
+fix_scan_ends
+release_start
+set second {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)]} {
+        lappend second $inst
+        lappend added $inst
+        dict set is_new $inst 1
+    } elseif {$master_before($name) ne [[$inst getMaster] getName] && ![dict exists $is_new $inst]} {
+        error "pass_check: the second hold repair resized $name of the start"
+    }
+}
+set shift [legalise $added]
+note [format "pass_check: second hold repair added %d cells, largest legalising move %.1f um" [llength $second] $shift]
+foreach inst $second {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted $net 1
+        }
+    }
+}
+global_route -end_incremental
+
+# The rows are filled again. The filler placer does not see fillers that are
+# already placed, so it fills every gap, and a filler that comes out where
+# a filler of the start stood, with the same master, takes that filler's
+# name back. The others keep the PASS_FILLER_ prefix.
+# The leakage-recovery ECO left RVT cells beside the gaps, so the RVT
+# fillers join the flow's two flavours.
+filler_placement -prefix PASS_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                                       FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set old_fillers [dict create]
+foreach entry $filler_list {
+    lassign $entry name master_name x y orient
+    dict set old_fillers "$x $y $master_name" $name
+}
+set renamed 0
+set new_fillers 0
+foreach inst [$block getInsts] {
+    if {![string match PASS_FILLER_* [$inst getName]]} continue
+    set key "[join [$inst getLocation]] [[$inst getMaster] getName]"
+    if {[dict exists $old_fillers $key]} {
+        $inst rename [dict get $old_fillers $key]
+        incr renamed
+    } else {
+        incr new_fillers
+    }
+}
+note "pass_check: fillers: [llength $filler_list] in the start, $renamed back under their names, [expr {[llength $filler_list] - $renamed}] gone, $new_fillers new"
+global_connect
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Counts and timing on the global routes
