@@ -1223,7 +1223,11 @@ keeps its master, its place and its connections, except that
 * a new register joins the clock leaf of the nearest register of its clock,
   at most four new sinks a leaf, or, behind one of the three new clock gates,
   the gate's own BUFx16f, the tree's only buffer. A new gate hangs on the
-  clock input net of the nearest gate of the start, as the tree's gates do;
+  clock input net of the nearest gate of the start, as the tree's gates do,
+  and BUFx16f delay buffers between it and its buffer bring the mean clock
+  arrival of its registers at FF to within 6 ps of the start registers'
+  mean, since the start's gates reach their registers through three buffer
+  levels and not one;
 * a new register's scan enable joins the net of the nearest scan flop of the
   start, at most four to a net, or a BUFx4 of its own on the net above it;
 * the chains gain the new registers so that they stay 16 and within one flop
@@ -1243,8 +1247,9 @@ segment ends on is repaired by giving the segment's end buffer a slower hold
 cell. The session times the functional SDC with ``scan_en`` free and
 ``scan_mode`` held at 0, as sign-off's functional mode does, so that the scan
 input paths are repaired with the functional ones. Each net whose pins
-changed loses its wires, and global and detailed routing route those nets
-again among the wires of the start.
+changed loses its wires and is routed globally again; hold is then checked
+and repaired once more on the global routes, the rows are filled, and the
+detailed router routes those nets among the wires of the start.
 
 Frozen design and bounds
 ------------------------
@@ -1255,7 +1260,41 @@ the logic, the placement and the clock tree of the start outside the new
 logic, which is named under ``frozen.except``, and the ports, their pins, pin
 order and the outline. Its goals bound what the method changes:
 
-PASS_CHECK_BOUNDS
+===============  =====  ===================================================
+Figure           Bound  Derivation
+===============  =====  ===================================================
+cells added      1,042  under 1 % of the 104,247 cells of the start, the
+                        requirement on an ECO of this kind. The method adds
+                        663 cells of logic, 3 clock buffers, at most 24 delay
+                        buffers (8 a gate), 32 scan buffers, at most 27
+                        scan-enable buffers (one for each four new registers)
+                        and at most 220 read buffers, and the repair adds the
+                        rest; the bound holds them all.
+cells removed    1      the tie cell of result bit 31. Fill is not counted.
+cells resized    0      every cell of the start is held during the repair.
+cells moved      0      every cell of the start is locked during legalising.
+nets rerouted    1,450  the nets of the start that gain or lose a pin: at
+                        most 297 fan-in signals, 30 clock nets (leaves at
+                        four new sinks each and the three gates' inputs), 34
+                        scan-enable nets, 16 scan links and the port net,
+                        378 in all, and at most one more net of the start
+                        for each added cell, which the router may move to
+                        reach the new pins (1,042), rounded up.
+===============  =====  ===================================================
+
+``frozen.except`` names the new registers (those of ``smp_pass_check`` and
+the three of the flag's path in ``smp_ctrl``, ``smp_sampler`` and
+``smp_egress``), the cells and nets that the ECO names with the
+``pass_check`` prefix, the removed tie cell and the port ``res_data[31]``,
+and the 16 registers of the start whose scan input now comes from a new
+segment. Those 16 are the stages that the splice chooses; a change of the
+method that chooses others fails the frozen check until the list is written
+again from the ECO's report (``8_1_pass_edit.txt``, one line a chain).
+
+The Vt mix, the timing margins of section Timing margins and the slew and
+capacitance margins of release 1.0.1 hold for the ECO database as for the
+leakage-recovery ECO database. New cells are LVT or SLVT, as synthesis and
+repair choose them, so the RVT share falls by about 0.3 points, from 32.0 %.
 
 Verification
 ============

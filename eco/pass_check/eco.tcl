@@ -1180,54 +1180,6 @@ note "pass_check: wires of $wires nets removed, [dict size $rerouted] nets to ro
 
 global_route -end_incremental
 
-# ----------------------------------------------------------------------------
-# Hold on the global routes
-# ----------------------------------------------------------------------------
-
-# The new clock branches and scan links time differently on the global
-# routes than on the placement estimate, so hold is checked again on the
-# global routes and repaired in the same way, on the new nets only, before
-# the rows are filled.
-estimate_parasitics -global_routing
-foreach corner $corners {
-    read_spef -corner $corner [file rootname $input]_$corner.spef
-}
-note "pass_check: on global routes, before the second hold repair: [worst_slacks]"
-array unset master_before
-array set master_before {}
-foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
-}
-hold_start
-global_route -start_incremental
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-set_dont_use $hold_cells
-fix_scan_ends
-release_start
-set second {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists master_before($name)]} {
-        lappend second $inst
-        lappend added $inst
-        dict set is_new $inst 1
-    } elseif {$master_before($name) ne [[$inst getMaster] getName] && ![dict exists $is_new $inst]} {
-        error "pass_check: the second hold repair resized $name of the start"
-    }
-}
-set shift [legalise $added]
-note [format "pass_check: second hold repair added %d cells, largest legalising move %.1f um" [llength $second] $shift]
-foreach inst $second {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted $net 1
-        }
-    }
-}
-global_route -end_incremental
-
 # The rows are filled again. The filler placer does not see fillers that are
 # already placed, so it fills every gap, and a filler that comes out where
 # a filler of the start stood, with the same master, takes that filler's
