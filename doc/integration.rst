@@ -51,6 +51,16 @@ power figures below that name R13 were not extracted again from R14 for these
 notes, and the sign-off figures of R14 that are recorded (clock-pin slew,
 port-register skew, IR drop, total power) agree with R13's within 0.5 %.
 
+Release 1.1 adds the second-pass check (PASS_ERR, result bit 31; Alcor-SMP interface
+specification) as an all-layer ECO on the leakage-recovery ECO
+database. The block has no spare cells, so the change adds standard cells in
+the rows and wires on every layer: it is not a metal-only change, and the
+chip's base layers change with it. It keeps the outline, the pins and their
+order, the grid and every cell of the start in its place and size (frozen
+check of its sign-off configuration). Release 1.1 is not signed off yet, and
+the hand-off views remain those of release 1.0.1; its record is
+``runs/r15_pass_check.rst``.
+
 The worst slacks of both databases, over registers and ports, are listed
 below in ps. No endpoint of either database fails.
 

@@ -44,6 +44,8 @@ R13   ca19736  route ECO     +3.1    0        +4.9        n/a          0       1
 R14   aca9795  detail route  -6.5    -6.5     +1.3        n/a          0       seven passes, 55 min
 R14   aca9795  route ECO     +3.1    0        +7.0        n/a          0       62 hold, 13 slew cells
 R14   aca9795  leakage ECO   +3.1    0        +7.0        n/a          0       RVT 32.0 %, slew 286.6 ps
+R15   d2dda95  leakage ECO   +4.5    0        +7.0        n/a          n/a     rebuild, RVT 32.0 %
+R15   df96399  pass ECO grt  +5.8    n/a      -44.4       n/a          n/a     812 cells added
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -52,7 +54,10 @@ R08 to R10 in ``r08_first_full_pass.rst``, the R10 sign-off run in ``r10_signoff
 R12 and R12b in ``r12_even_floorplan.rst``, the probe of R12's final database in ``r12_layout_probe.rst``,
 R13's tree in ``r13_clock_trim.rst``, its route, timing ECO and sign-off in ``r13_route.rst``, the trial of the
 leakage-recovery ECO on R10 in ``r10_leakage_eco_trial.rst``. Release 1.0.1's run R14 (one ``make signoff``
-from a clean checkout, both sign-off runs SIGNOFF PASS) is in ``r14_release_101.rst``. Slack at the clock tree and global
+from a clean checkout, both sign-off runs SIGNOFF PASS) is in ``r14_release_101.rst``. R15, the rebuild of
+release 1.0.1's databases and the first runs of the second-pass check ECO on it, is in ``r15_pass_check.rst``;
+its rows are the flow's own views (the ECO's timing reports, and the edit's report on the global routes with
+scan free and ``scan_mode`` held at 0), not sign-off. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.

@@ -75,13 +75,21 @@ applicable in a clone without the locked limits beside it; `signoff run signoff/
 the project's checkout passes. R13 (release 1.0) was put together from runs in several build folders; R14 replaces
 it.
 
-Release 1.1 (the second-pass check, `PASS_ERR`) is in progress. Its specification, model, RTL, testbench and fault
-patches are in `eco/pass_check/` and apply to a copy (`eco/pass_check.mk`); the patched design passes its
-functional sign-off tables. It is an all-layer ECO, not metal-only, because the block has no spare cells. Its
-layout scripts (`eco/pass_check/eco.tcl` and the route and view scripts) are not finished: the edit places the
-663 new cells and stitches the new registers into the 16 chains on a copy of R14's ECO database, then stops with
-an error before timing repair, and its timing figures in that session are not trustworthy (the clock arrival
-and the starting setup slack are misread). No database of release 1.1 exists.
+Release 1.1 (the second-pass check, `PASS_ERR`) is in progress and not signed off. Its specification, model, RTL,
+testbench and fault patches are in `eco/pass_check/` and apply to a copy (`eco/pass_check.mk`); the patched design
+passed its functional sign-off tables in an earlier session. It is an all-layer ECO, not metal-only, because the
+block has no spare cells: new cells go into the rows and their wires onto every layer. The ECO
+(`eco/pass_check/eco.tcl`, `make pass-check-eco`) now runs to a routed database on the leakage-recovery ECO database
+of run R15 (a rebuild of release 1.0.1's databases in this session, `runs/r15_pass_check.rst`): it adds 812 cells
+(663 of logic, 71 read buffers, 3 clock-gate buffers and 14 delay buffers, 32 scan buffers, 7 scan-enable buffers,
+22 repair buffers), removes the tie cell of result bit 31, moves and resizes no cell of the start, and stitches the
+107 new registers into the 16 chains (880 or 881 flops each). Each new gate's registers are clocked within 7.3 ps of the start
+registers' mean arrival at SS and 5.8 ps at FF. A frozen check of the
+global-route database of an earlier edit (before the clock-branch delay buffers) passes (8 of 8 items: no logic, placement or clock-tree change outside the
+named change, ports, pins, pin order and outline unchanged). Open: six hold endpoints below zero at FF on the global
+routes (worst -43.3 ps, between two new scan registers, on nets that the edit's repair holds), the detailed route
+of the ECO (stopped unfinished at the end of the session), the ECO database's sign-off, views and Vt figures, and
+the release `make signoff` of three databases. Release 1.0.1 stays the signed-off release.
 
 Known weaknesses:
 
@@ -130,8 +138,10 @@ threads and the sign-off's jobs (8 and 4 by default).
 | `make test` | the test suite above |
 | `make synth`, `make floorplan`, `make global-place`, `make place` | the flow stages, each with its checkpoint in `build/alcor_smp/` |
 | `make scan`, `make cts`, `make global-route`, `make route`, `make route-eco`, `make final`, `make views` | the back-end stages, the timing ECO on the routed database and the hand-off views |
-| `make signoff` | the whole sign-off runs of the final database and of the leakage-recovery ECO database, then every own check; it takes hours. Both runs hold their figures to `runs/signoff.csv`; `SIGNOFF_RECORD=--record` writes them instead, for a run whose figures are meant to change. Each step's wall time goes to `build/alcor_smp/logs/stage_times.txt` |
+| `make signoff` | the whole sign-off runs of the final database, of the leakage-recovery ECO database and of the second-pass check ECO database, then every own check; it takes hours. The runs hold their figures to `runs/signoff.csv`; `SIGNOFF_RECORD=--record` writes them instead, for a run whose figures are meant to change, and `PASS_RECORD=--record` does so for the third run alone. Each step's wall time goes to `build/alcor_smp/logs/stage_times.txt` |
 | `make eco`, `make eco-views`, `make eco-timing`, `make eco-vt`, `make eco-power` | the leakage-recovery ECO on the final database, its hand-off views, timing by corner and mode, Vt share and leakage |
+| `make pass-check-src`, `make pass-check-design`, `make pass-check-model`, `make pass-check-cases` | release 1.1: the patched copy of the design in `build/pass_check/`, its design description for `signoff/alcor_smp_pass.toml`, its model tests and its case files written again by the generator |
+| `make pass-check-synth`, `make pass-check-eco`, `make pass-check-views`, `make pass-check-timing`, `make pass-check-vt`, `make pass-check-power`, `make pass-check-scan-shift` | release 1.1: synthesis of the patched RTL, the all-layer ECO on the leakage-recovery ECO database (`8_pass.odb`), its hand-off views, timing by corner and mode, Vt share, leakage and the shift simulation of its chains |
 | `make scan-shift`, `make xcheck`, `make east-latency`, `make vt-share`, `make clock-report`, `make check-floorplan` | the project's own checks |
 | `make bench-lanes8` | the bench's workload run at `LANES` = 8 |
 | `python3 model/gen_cases.py` | rewrites the bench's case files in `tests/cases/` |
