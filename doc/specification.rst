@@ -1247,9 +1247,8 @@ segment ends on is repaired by giving the segment's end buffer a slower hold
 cell. The session times the functional SDC with ``scan_en`` free and
 ``scan_mode`` held at 0, as sign-off's functional mode does, so that the scan
 input paths are repaired with the functional ones. Each net whose pins
-changed loses its wires and is routed globally again; hold is then checked
-and repaired once more on the global routes, the rows are filled, and the
-detailed router routes those nets among the wires of the start.
+changed loses its wires and is routed globally again, the rows are filled,
+and the detailed router routes those nets among the wires of the start.
 
 Frozen design and bounds
 ------------------------
