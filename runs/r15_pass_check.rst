@@ -37,7 +37,8 @@ because the patched copy holds the whole tree; both gave the same 101,091
 cells and 663 cells to add each time. The edits before the last one are the
 attempts below. The first detailed route of the last edit was stopped by
 the kernel for lack of memory at 22:17, when sign-off runs of the rebuilt
-databases ran beside it; it was started again alone at 22:22.
+databases ran beside it; it was started again alone at 22:22 and stopped at 22:47
+unfinished (see Route).
 
 ::
 
@@ -151,8 +152,10 @@ Route
 The detailed route of the changed nets (``eco/pass_check/route.tcl``, eight
 threads) started at 21:33 and was stopped by the kernel for lack of memory at
 22:17 (33 GB, with two sign-off runs beside it), in its first pass at 50 %
-with 1,918 violations. Started again alone at 22:22, it was in its first pass
-at the end of the session (40 % at 22:46) and was stopped with the session.
+with 1,918 violations. Started again alone at 22:22, it was stopped at 22:47 in
+its first pass (40 %, 1,918 violations), since it could not end with its
+views and timing before the session's landing and the test suite's check
+needed the machine.
 No routed ECO database exists, so there are no extracted timing, slew, Vt or
 leakage figures of it.
 

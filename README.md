@@ -88,7 +88,7 @@ registers' mean arrival at SS and 5.8 ps at FF. A frozen check of the
 global-route database of an earlier edit (before the clock-branch delay buffers) passes (8 of 8 items: no logic, placement or clock-tree change outside the
 named change, ports, pins, pin order and outline unchanged). Open: six hold endpoints below zero at FF on the global
 routes (worst -43.3 ps, between two new scan registers, on nets that the edit's repair holds), the detailed route
-of the ECO (stopped unfinished at the end of the session), the ECO database's sign-off, views and Vt figures, and
+of the ECO (stopped unfinished in its first pass), the ECO database's sign-off, views and Vt figures, and
 the release `make signoff` of three databases. Release 1.0.1 stays the signed-off release.
 
 Known weaknesses:
