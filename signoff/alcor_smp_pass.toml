@@ -16,6 +16,15 @@ patience = 4
 
 [vars]
 pass_check = "build/pass_check"
+results    = "build/alcor_smp"
+
+# The logic reference is the patched RTL synthesised by the frozen script
+# (make pass-check-synth). The ECO database is the leakage-recovery ECO
+# database of release 1.0.1 with the second-pass check added.
+[files]
+synth = "$results/pass_synth/1_synth.v"
+odb   = "$results/8_pass.odb"
+gds   = "$results/8_pass.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -229,4 +238,49 @@ fails = "bench:run/test=buffer_reuse"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# The layout tables follow here: [files] synth, odb and gds, [frozen], and the goals on cells and nets.
+# The ECO adds the second-pass check to the leakage-recovery ECO database of
+# release 1.0.1 and keeps every cell of it where it stands. What it keeps and
+# the bounds on what it changes are derived in the specification (Second-pass
+# check ECO).
+[frozen]
+start  = "$results/7_eco.odb"
+keep   = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = [
+    # New logic: the smp_pass_check registers, the cells, nets and buffers
+    # that the ECO adds under the pass_check prefix, and the three new
+    # registers of the flag's path in smp_ctrl, smp_sampler and smp_egress
+    "u_pass_check.*", "pass_check*",
+    "u_ctrl.pass2_pass_err*", "u_sampler.row_pass_err*", "u_egress.res_data[31]*",
+    # Result bit 31: its tie cell is removed and the new result register
+    # drives the port
+    "alcor_smp_6246", "res_data[31]",
+    # The stage of each chain after its spliced segment: its scan input now
+    # comes from the segment's last new register
+    "u_ingress.e0_data[5]", "u_steer.s2_carry[18]", "u_steer.s1_exp[453]", "u_steer.s1_exp[440]",
+    "u_steer.s1_exp[357]", "g_lane[2].u_lane.q[15]", "u_egress.credit_return", "u_bin_queue.out_word[66]",
+    "u_bin_queue.out_word[64]", "g_lane[12].u_lane.q[4]", "u_steer.s1_addr[53]", "u_max.a_max[43]",
+    "u_egress.e4_q[83]", "u_egress.entry[1][91]", "u_egress.entry[6][114]", "u_egress.entry[2][146]",
+]
+reason = "the second-pass check is new logic (the smp_pass_check registers, the flag's registers in smp_ctrl, smp_sampler and smp_egress, and the ECO's cells and buffers under the pass_check prefix); result bit 31 loses its tie cell to the new result register; and the stage after each chain's new segment takes its scan input from that segment, which the ECO's scan stitching chooses (eco/pass_check/eco.tcl reports each chain's end)"
+
+# Bounds on the change, derived in the specification (Second-pass check ECO,
+# Frozen design and bounds) from the size of the change
+[[goal]]
+figure = "cells_added"
+max    = 1042
+
+[[goal]]
+figure = "cells_removed"
+max    = 1
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1450
