@@ -4,13 +4,15 @@
 # ============================================================================
 
 # The ECO starts from the leakage-recovery ECO database in BUILD_DIR and
-# writes 8_pass.* beside it. Every run is pinned to four threads, the detailed
-# route to eight, so that the placement, repair and router results repeat.
+# writes 8_pass.* beside it. Every run is pinned to four threads, and the
+# detailed routes to the flow's routing count, so that the placement, repair
+# and router results repeat.
 PASS_THREADS   := 4
 PASS_OPENROAD  := THREADS=$(PASS_THREADS) openroad -exit -no_init -threads $(PASS_THREADS)
 
-# The detailed route runs at the flow's eight threads, as the route ECO does.
-PASS_ROUTE_THREADS := 8
+# The detailed route runs at the flow's routing thread count, as the route ECO
+# does.
+PASS_ROUTE_THREADS := $(ROUTE_THREADS)
 PASS_ROUTE_OPENROAD := THREADS=$(PASS_ROUTE_THREADS) openroad -exit -no_init -threads $(PASS_ROUTE_THREADS)
 PASS_SYNTH_DIR := $(BUILD_DIR)/pass_synth
 PASS_CORNERS   := ss tt ff
@@ -30,7 +32,7 @@ PASS_LEF        = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 
 pass-check-synth: $(PASS_SYNTH_DIR)/1_synth.v
 
-pass-check-eco: $(BUILD_DIR)/8_pass.odb
+pass-check-eco: $(BUILD_DIR)/8_pass_final.odb
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -42,7 +44,17 @@ pass-check-eco: $(BUILD_DIR)/8_pass.odb
 PASS_RTL_FILES = $(PYTHON_EXE) -c 'import json, sys; \
                      print(" ".join(f"{sys.argv[1]}/{name}" for name in json.load(open(f"{sys.argv[1]}/design.json"))["files"]))'
 
-$(PASS_SYNTH_DIR)/1_synth.v: $(PASS_CHECK_SRC)/.patched $(call stamps,syn/synth.tcl syn/smp_clock_gate.v)
+# The copy is made again whenever any file of the frozen tree changes, the
+# documents and run records too. Synthesis, and the edit and route after it,
+# follow a checksum of the patched RTL files alone, rewritten only when one of
+# them changes, so a change of a document or a record does not route the ECO
+# again.
+$(PASS_CHECK_STAMPS)/rtl.md5: $(PASS_CHECK_SRC)/.patched
+	@mkdir -p $(@D)
+	@cd $(PASS_CHECK_SRC) && md5sum design.json $$($(PASS_RTL_FILES) .) > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PASS_SYNTH_DIR)/1_synth.v: $(PASS_CHECK_STAMPS)/rtl.md5 $(call stamps,syn/synth.tcl syn/smp_clock_gate.v)
 	@mkdir -p $(PASS_SYNTH_DIR)/reports $(LOGS_DIR)
 	$(call run,RESULTS_DIR=$(PASS_SYNTH_DIR) REPORTS_DIR=$(PASS_SYNTH_DIR)/reports \
 	    YOSYS_MAX_THREADS=$(PASS_THREADS) RTL_FILES="$$($(PASS_RTL_FILES) $(PASS_CHECK_SRC))" \
@@ -77,31 +89,47 @@ $(BUILD_DIR)/8_pass.odb: $(BUILD_DIR)/8_1_pass_grt.odb $(call stamps,eco/pass_ch
 
 $(BUILD_DIR)/8_pass.v $(BUILD_DIR)/8_pass.def: $(BUILD_DIR)/8_pass.odb ;
 
+# Hold ECO on the extracted routes: the edit and its global route, then the
+# detailed route in a session of its own, as the router needs most of the
+# memory. 8_pass_final is the database that is handed off.
+$(BUILD_DIR)/8_3_pass_hold_grt.odb: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/7_eco.def \
+                                    $(call stamps,eco/pass_check/hold.tcl eco/pass_check/hold_common.tcl \
+                                        eco/corners.tcl flow/settings.tcl constraints/alcor_smp_func.sdc)
+	$(call run,$(PASS_OPENROAD) eco/pass_check/hold.tcl,8_3_pass_hold)
+	@grep '^pass_check:' $(REPORTS_DIR)/8_3_pass_hold.txt
+
+$(BUILD_DIR)/8_pass_final.odb: $(BUILD_DIR)/8_3_pass_hold_grt.odb \
+                               $(call stamps,eco/pass_check/hold_route.tcl eco/pass_check/hold_common.tcl)
+	$(call run,$(PASS_ROUTE_OPENROAD) eco/pass_check/hold_route.tcl,8_4_pass_hold_route)
+	@grep '^pass_check:' $(REPORTS_DIR)/8_4_pass_hold_route.txt
+
+$(BUILD_DIR)/8_pass_final.v $(BUILD_DIR)/8_pass_final.def: $(BUILD_DIR)/8_pass_final.odb ;
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-pass-check-views: $(BUILD_DIR)/8_pass.gds $(BUILD_DIR)/8_pass.lef $(BUILD_DIR)/8_pass.v \
-                  $(foreach corner,$(PASS_CORNERS),$(BUILD_DIR)/8_pass_$(corner).lib $(BUILD_DIR)/8_pass_$(corner).spef) \
-                  $(foreach mode,$(PASS_MODES),$(BUILD_DIR)/8_pass_$(mode).sdc)
+pass-check-views: $(BUILD_DIR)/8_pass_final.gds $(BUILD_DIR)/8_pass_final.lef $(BUILD_DIR)/8_pass_final.v \
+                  $(foreach corner,$(PASS_CORNERS),$(BUILD_DIR)/8_pass_final_$(corner).lib $(BUILD_DIR)/8_pass_final_$(corner).spef) \
+                  $(foreach mode,$(PASS_MODES),$(BUILD_DIR)/8_pass_final_$(mode).sdc)
 
-.PRECIOUS: $(BUILD_DIR)/8_pass_%.spef
+.PRECIOUS: $(BUILD_DIR)/8_pass_final_%.spef
 
-$(BUILD_DIR)/8_pass.gds: $(BUILD_DIR)/8_pass.def $(call stamps,flow/stream.py)
+$(BUILD_DIR)/8_pass_final.gds: $(BUILD_DIR)/8_pass_final.def $(call stamps,flow/stream.py)
 	$(call run,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM_DIR)/KLayout/asap7.lyt 'fake(ram|regfile).*' \
-	    "$(ECO_LEF_FILES)" "$(ECO_GDS_FILES)",8_pass_gds)
+	    "$(ECO_LEF_FILES)" "$(ECO_GDS_FILES)",8_pass_final_gds)
 
-$(BUILD_DIR)/8_pass.lef: $(BUILD_DIR)/8_pass.odb $(call stamps,eco/pass_check/views.tcl eco/corners.tcl)
-	$(call run,VIEW=lef $(PASS_OPENROAD) eco/pass_check/views.tcl,8_pass_view_lef)
+$(BUILD_DIR)/8_pass_final.lef: $(BUILD_DIR)/8_pass_final.odb $(call stamps,eco/pass_check/views.tcl eco/corners.tcl)
+	$(call run,VIEW=lef $(PASS_OPENROAD) eco/pass_check/views.tcl,8_pass_final_view_lef)
 
-$(BUILD_DIR)/8_pass_%.lib: $(BUILD_DIR)/8_pass.odb $(call stamps,eco/pass_check/views.tcl eco/corners.tcl constraints/alcor_smp_func.sdc)
-	$(call run,VIEW=$* $(PASS_OPENROAD) eco/pass_check/views.tcl,8_pass_view_$*)
+$(BUILD_DIR)/8_pass_final_%.lib: $(BUILD_DIR)/8_pass_final.odb $(call stamps,eco/pass_check/views.tcl eco/corners.tcl constraints/alcor_smp_func.sdc)
+	$(call run,VIEW=$* $(PASS_OPENROAD) eco/pass_check/views.tcl,8_pass_final_view_$*)
 
-$(BUILD_DIR)/8_pass_%.spef: $(BUILD_DIR)/8_pass_%.lib ;
+$(BUILD_DIR)/8_pass_final_%.spef: $(BUILD_DIR)/8_pass_final_%.lib ;
 
-$(BUILD_DIR)/8_pass_%.sdc: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/8_pass_ss.spef \
+$(BUILD_DIR)/8_pass_final_%.sdc: $(BUILD_DIR)/8_pass_final.odb $(BUILD_DIR)/8_pass_final_ss.spef \
                            $(call stamps,eco/pass_check/views.tcl eco/corners.tcl constraints/alcor_smp_%.sdc)
-	$(call run,VIEW=$* $(PASS_OPENROAD) eco/pass_check/views.tcl,8_pass_view_$*)
+	$(call run,VIEW=$* $(PASS_OPENROAD) eco/pass_check/views.tcl,8_pass_final_view_$*)
 
 # ----------------------------------------------------------------------------
 # Timing, Vt share and scan shift
@@ -110,7 +138,7 @@ $(BUILD_DIR)/8_pass_%.sdc: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/8_pass_ss.spef \
 # One session for each corner and mode, with the leakage-recovery ECO's
 # timing script
 define pass_timing_rule
-$(REPORTS_DIR)/8_pass_timing_$(1)_$(2).txt: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/8_pass_$(2).spef \
+$(REPORTS_DIR)/8_pass_timing_$(1)_$(2).txt: $(BUILD_DIR)/8_pass_final.odb $(BUILD_DIR)/8_pass_final_$(2).spef \
         $(call stamps,eco/timing.tcl eco/corners.tcl constraints/alcor_smp_$(1).sdc)
 	$$(call run,TIMING_DB=$$< TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_PREFIX=8_pass_timing \
 	    $(PASS_OPENROAD) eco/timing.tcl,8_pass_timing_$(1)_$(2))
@@ -121,7 +149,7 @@ $(foreach mode,$(PASS_MODES),$(foreach corner,$(PASS_CORNERS),$(eval $(call pass
 pass-check-timing: $(foreach mode,$(PASS_MODES),$(foreach corner,$(PASS_CORNERS),$(REPORTS_DIR)/8_pass_timing_$(mode)_$(corner).txt))
 
 # Fails when RVT is under its floor or SLVT over its cap
-pass-check-vt: $(BUILD_DIR)/8_pass.odb
+pass-check-vt: $(BUILD_DIR)/8_pass_final.odb
 	@mkdir -p $(REPORTS_DIR)
 	@$(PYTHON_EXE) scripts/vt_share.py $< --recovered --classes > $(REPORTS_DIR)/8_pass_vt.txt; \
 	status=$$?; cat $(REPORTS_DIR)/8_pass_vt.txt; exit $$status
@@ -129,9 +157,9 @@ pass-check-vt: $(BUILD_DIR)/8_pass.odb
 # Leakage and power at TT before and after the ECO, with the leakage-recovery
 # ECO's power script. The activity is the frozen design's workload, so the new
 # cells take the default activity; leakage does not depend on it.
-pass-check-power: $(REPORTS_DIR)/7_eco_power_tt.txt $(REPORTS_DIR)/8_pass_power_tt.txt
+pass-check-power: $(REPORTS_DIR)/7_eco_power_tt.txt $(REPORTS_DIR)/8_pass_final_power_tt.txt
 
 # The new registers are stitched into the chains, so the shift runs on the
 # ECO netlist with the ECO's chain file.
-pass-check-scan-shift: $(BUILD_DIR)/8_pass.v $(BUILD_DIR)/8_pass_scan_chains.txt
-	SCAN_SHIFT_DIR=$(BUILD_DIR)/pass_scan_shift scripts/scan_shift.sh $(BUILD_DIR)/8_pass.v $(BUILD_DIR)/8_pass_scan_chains.txt
+pass-check-scan-shift: $(BUILD_DIR)/8_pass_final.v $(BUILD_DIR)/8_pass_scan_chains.txt
+	SCAN_SHIFT_DIR=$(BUILD_DIR)/pass_scan_shift scripts/scan_shift.sh $(BUILD_DIR)/8_pass_final.v $(BUILD_DIR)/8_pass_scan_chains.txt

@@ -23,8 +23,8 @@ results    = "build/alcor_smp"
 # database of release 1.0.1 with the second-pass check added.
 [files]
 synth = "$results/pass_synth/1_synth.v"
-odb   = "$results/8_pass.odb"
-gds   = "$results/8_pass.gds"
+odb   = "$results/8_pass_final.odb"
+gds   = "$results/8_pass_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
