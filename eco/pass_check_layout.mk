@@ -78,13 +78,33 @@ $(BUILD_DIR)/8_1_pass_grt.odb: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco_ss.spef
                                $(BUILD_DIR)/8_pass_cones.tcl \
                                $(call stamps,eco/pass_check/eco.tcl eco/corners.tcl flow/settings.tcl constraints/alcor_smp_func.sdc)
 	$(call run,$(PASS_OPENROAD) eco/pass_check/eco.tcl,8_1_pass_edit)
+	@rm -f $(BUILD_DIR)/8_2_pass_route_fresh.txt
 	@grep '^pass_check:' $(REPORTS_DIR)/8_1_pass_edit.txt
 
 $(BUILD_DIR)/8_pass_scan_chains.txt: $(BUILD_DIR)/8_1_pass_grt.odb ;
 
 # Detailed route of the changed nets
-$(BUILD_DIR)/8_pass.odb: $(BUILD_DIR)/8_1_pass_grt.odb $(call stamps,eco/pass_check/route.tcl)
-	$(call run,$(PASS_ROUTE_OPENROAD) eco/pass_check/route.tcl,8_2_pass_route)
+# A run that stops on DRT-1231 lists the net that it could not reach and fails;
+# the next run routes that net afresh (eco/pass_check/drt_retry.tcl). Make
+# tries three runs; each log is kept with its number.
+PASS_ROUTE_TRIES := 1 2 3
+define pass_route_tries
+	@for try in $(PASS_ROUTE_TRIES); do \
+	    start=$$(date +%s); \
+	    if $(PASS_ROUTE_OPENROAD) $(2) > $(LOGS_DIR)/$(1)_$$try.log 2>&1; then \
+	        cp $(LOGS_DIR)/$(1)_$$try.log $(LOGS_DIR)/$(1).log; \
+	        printf '%s  %-24s %6d s\n' "$$(date -u +%FT%TZ)" $(1) $$(( $$(date +%s) - start )) >> $(LOGS_DIR)/stage_times.txt; \
+	        exit 0; \
+	    fi; \
+	    printf '%s  %-24s %6d s (stopped)\n' "$$(date -u +%FT%TZ)" $(1)_$$try $$(( $$(date +%s) - start )) >> $(LOGS_DIR)/stage_times.txt; \
+	    tail -n 5 $(LOGS_DIR)/$(1)_$$try.log; \
+	    grep -q 'route again' $(LOGS_DIR)/$(1)_$$try.log || exit 1; \
+	done; \
+	echo "pass_check: $(1) stopped in every run"; exit 1
+endef
+
+$(BUILD_DIR)/8_pass.odb: $(BUILD_DIR)/8_1_pass_grt.odb $(call stamps,eco/pass_check/route.tcl eco/pass_check/drt_retry.tcl)
+	$(call pass_route_tries,8_2_pass_route,eco/pass_check/route.tcl)
 	@grep '^pass_check:' $(REPORTS_DIR)/8_2_pass_route.txt
 
 $(BUILD_DIR)/8_pass.v $(BUILD_DIR)/8_pass.def: $(BUILD_DIR)/8_pass.odb ;
@@ -96,11 +116,13 @@ $(BUILD_DIR)/8_3_pass_hold_grt.odb: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/7_eco.d
                                     $(call stamps,eco/pass_check/hold.tcl eco/pass_check/hold_common.tcl \
                                         eco/corners.tcl flow/settings.tcl constraints/alcor_smp_func.sdc)
 	$(call run,$(PASS_OPENROAD) eco/pass_check/hold.tcl,8_3_pass_hold)
+	@rm -f $(BUILD_DIR)/8_4_pass_hold_route_fresh.txt
 	@grep '^pass_check:' $(REPORTS_DIR)/8_3_pass_hold.txt
 
 $(BUILD_DIR)/8_pass_final.odb: $(BUILD_DIR)/8_3_pass_hold_grt.odb \
-                               $(call stamps,eco/pass_check/hold_route.tcl eco/pass_check/hold_common.tcl)
-	$(call run,$(PASS_ROUTE_OPENROAD) eco/pass_check/hold_route.tcl,8_4_pass_hold_route)
+                               $(call stamps,eco/pass_check/hold_route.tcl eco/pass_check/hold_common.tcl \
+                                   eco/pass_check/drt_retry.tcl)
+	$(call pass_route_tries,8_4_pass_hold_route,eco/pass_check/hold_route.tcl)
 	@grep '^pass_check:' $(REPORTS_DIR)/8_4_pass_hold_route.txt
 
 $(BUILD_DIR)/8_pass_final.v $(BUILD_DIR)/8_pass_final.def: $(BUILD_DIR)/8_pass_final.odb ;

@@ -177,7 +177,7 @@ proc mend {pin_name} {
         set name "pass_check_hold_$buffer_index"
         lassign [centre [$iterm getInst]] x y
         dict set changed_nets $net 1
-        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list [get_pins $pin_name]] \
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin_name] \
             -buffer_name $name -net_name "pass_check_hold_net_$buffer_index"
         incr buffer_index
         set buffer [$block findInst $name]

@@ -84,7 +84,7 @@ proc hold_misses {} {
     foreach corner $::corners {
         foreach end [sta::find_timing_paths -path_delay min -scenes $corner -slack_max $::hold_margin \
                          -group_path_count 100000 -endpoint_path_count 1] {
-            set pin [get_full_name [$end pin]]
+            set pin [string map {\\ {}} [get_full_name [$end pin]]]
             set slack [sta::time_sta_ui [$end slack]]
             if {![dict exists $misses $pin] || $slack < [lindex [dict get $misses $pin] 0]} {
                 dict set misses $pin [list $slack $corner]

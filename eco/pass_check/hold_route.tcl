@@ -44,10 +44,11 @@ if {$open_nets} {
     if {![grt::have_routes]} {
         error "pass_check: 8_3_pass_hold_grt.odb holds no global routes"
     }
-    detailed_route \
-        -output_drc            $reports_dir/8_4_pass_hold_route_drc.rpt \
-        -drc_report_iter_step  5 \
-        -verbose               1
+    source $flow_dir/drt_retry.tcl
+    set fresh_list $results_dir/8_4_pass_hold_route_fresh.txt
+    set cleared [clear_fresh_nets $block $fresh_list]
+    note "pass_check: wires of $cleared nets of earlier DRT-1231 stops removed"
+    route_or_list $block $fresh_list $reports_dir/8_4_pass_hold_route_drc.rpt
     set violations [detailed_route_num_drvs]
 } else {
     set violations 0

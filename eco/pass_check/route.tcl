@@ -30,11 +30,13 @@ proc note {text} {
 # ----------------------------------------------------------------------------
 
 # The nets that the edit touched have global routes and no wires, and the
-# router fills them in among the wires of the start.
-detailed_route \
-    -output_drc            $reports_dir/8_2_pass_route_drc.rpt \
-    -drc_report_iter_step  5 \
-    -verbose               1
+# router fills them in among the wires of the start, with the nets of
+# earlier runs' DRT-1231 stops (drt_retry.tcl).
+source $flow_dir/drt_retry.tcl
+set fresh_list $results_dir/8_2_pass_route_fresh.txt
+set cleared [clear_fresh_nets [ord::get_db_block] $fresh_list]
+note "pass_check: wires of $cleared nets of earlier DRT-1231 stops removed"
+route_or_list [ord::get_db_block] $fresh_list $reports_dir/8_2_pass_route_drc.rpt
 
 set violations [detailed_route_num_drvs]
 note "pass_check: $violations violations after the incremental route"
