@@ -172,7 +172,10 @@ proc mend {pin_name} {
     for {set count 0} {$count < $hold_series} {incr count} {
         set hold [pin_slack $pin_name min]
         if {$hold eq "" || $hold >= $hold_margin} break
+        # A hold cell takes about 20 ps at SS, so one goes in only where
+        # setup has that to spare above its floor.
         set setup [pin_slack $pin_name max]
+        if {$setup ne "" && $setup < $setup_floor + 20.0} break
         set net [$iterm getNet]
         set name "pass_check_hold_$buffer_index"
         lassign [centre [$iterm getInst]] x y
@@ -240,9 +243,22 @@ foreach inst $fillers {
 }
 unset fillers
 
-if {[llength $added_cells]} {
+# A slowed buffer may be wider than before, so it is legalised with the hold
+# cells, and its nets are routed again.
+set movable $added_cells
+foreach name [dict keys $resized_cells] {
+    set inst [$block findInst $name]
+    lappend movable $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets $net 1
+        }
+    }
+}
+if {[llength $movable]} {
     set free [dict create]
-    foreach inst $added_cells {
+    foreach inst $movable {
         dict set free $inst 1
         $inst setPlacementStatus PLACED
     }
@@ -254,7 +270,7 @@ if {[llength $added_cells]} {
         }
     }
     set before [dict create]
-    foreach inst $added_cells {
+    foreach inst $movable {
         dict set before $inst [$inst getLocation]
     }
     detailed_placement
@@ -262,10 +278,10 @@ if {[llength $added_cells]} {
         $inst setPlacementStatus PLACED
     }
     set worst 0
-    foreach inst $added_cells {
+    foreach inst $movable {
         set worst [expr {max($worst, [distance [dict get $before $inst] [$inst getLocation]])}]
     }
-    note [format "pass_check: hold cells placed, largest legalising move %.1f um" [ord::dbu_to_microns $worst]]
+    note [format "pass_check: hold cells and slowed buffers placed, largest legalising move %.1f um" [ord::dbu_to_microns $worst]]
 }
 
 # ----------------------------------------------------------------------------
