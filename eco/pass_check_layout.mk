@@ -103,7 +103,7 @@ define pass_route_tries
 	echo "pass_check: $(1) stopped in every run"; exit 1
 endef
 
-$(BUILD_DIR)/8_pass.odb: $(BUILD_DIR)/8_1_pass_grt.odb $(call stamps,eco/pass_check/route.tcl eco/pass_check/drt_retry.tcl)
+$(BUILD_DIR)/8_pass.odb: $(BUILD_DIR)/8_1_pass_grt.odb $(call stamps,eco/pass_check/route.tcl eco/pass_check/drt_retry.tcl eco/pass_check/planar_nets.py)
 	$(call pass_route_tries,8_2_pass_route,eco/pass_check/route.tcl)
 	@grep '^pass_check:' $(REPORTS_DIR)/8_2_pass_route.txt
 
@@ -121,7 +121,7 @@ $(BUILD_DIR)/8_3_pass_hold_grt.odb: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/7_eco.d
 
 $(BUILD_DIR)/8_pass_final.odb: $(BUILD_DIR)/8_3_pass_hold_grt.odb \
                                $(call stamps,eco/pass_check/hold_route.tcl eco/pass_check/hold_common.tcl \
-                                   eco/pass_check/drt_retry.tcl)
+                                   eco/pass_check/drt_retry.tcl eco/pass_check/planar_nets.py)
 	$(call pass_route_tries,8_4_pass_hold_route,eco/pass_check/hold_route.tcl)
 	@grep '^pass_check:' $(REPORTS_DIR)/8_4_pass_hold_route.txt
 

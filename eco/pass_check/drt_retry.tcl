@@ -75,3 +75,28 @@ proc route_or_list {block list_file drc_report} {
     close $target
     error "drt_retry: DRT-1231 on $pin; net [[$iterm getNet] getName] added to $list_file, route again"
 }
+
+# The nets whose wire ends on a line of the global-route grid inside a pin's
+# M2 shape (planar_nets.py) are the ones that stopped the router; their wires
+# go before each run. Returns how many had wires.
+proc clear_grid_contacts {block start_def work_prefix} {
+    set script [file join [file dirname [file normalize [info script]]] planar_nets.py]
+    if {![file exists $script]} {
+        set script [file join $::flow_dir planar_nets.py]
+    }
+    write_def $work_prefix.def
+    set grid [$block getGCellGrid]
+    set target [open $work_prefix.gcells w]
+    puts $target [$grid getGridX]
+    puts $target [$grid getGridY]
+    close $target
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    set lef_dir $::platform_dir/lef
+    set lefs [concat [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef] \
+                     $lef_dir/fakeregfile_128x64.lef $lef_dir/fakeram7_256x34.lef]
+    set summary [exec $python $script $work_prefix.def $start_def $work_prefix.gcells $work_prefix.txt 0 {*}$lefs]
+    note "pass_check: $summary"
+    set cleared [clear_fresh_nets $block $work_prefix.txt]
+    file delete $work_prefix.def $work_prefix.gcells
+    return $cleared
+}

@@ -48,6 +48,8 @@ if {$open_nets} {
     set fresh_list $results_dir/8_4_pass_hold_route_fresh.txt
     set cleared [clear_fresh_nets $block $fresh_list]
     note "pass_check: wires of $cleared nets of earlier DRT-1231 stops removed"
+    set cleared [clear_grid_contacts $block $results_dir/7_eco.def $results_dir/8_4_pass_hold_route_grid]
+    note "pass_check: wires of $cleared nets with a grid-line end inside an M2 pin removed"
     route_or_list $block $fresh_list $reports_dir/8_4_pass_hold_route_drc.rpt
     set violations [detailed_route_num_drvs]
 } else {

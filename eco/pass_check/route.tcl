@@ -36,6 +36,8 @@ source $flow_dir/drt_retry.tcl
 set fresh_list $results_dir/8_2_pass_route_fresh.txt
 set cleared [clear_fresh_nets [ord::get_db_block] $fresh_list]
 note "pass_check: wires of $cleared nets of earlier DRT-1231 stops removed"
+set cleared [clear_grid_contacts [ord::get_db_block] $results_dir/7_eco.def $results_dir/8_2_pass_route_grid]
+note "pass_check: wires of $cleared nets with a grid-line end inside an M2 pin removed"
 route_or_list [ord::get_db_block] $fresh_list $reports_dir/8_2_pass_route_drc.rpt
 
 set violations [detailed_route_num_drvs]
