@@ -1250,6 +1250,41 @@ input paths are repaired with the functional ones. Each net whose pins
 changed loses its wires and is routed globally again, the rows are filled,
 and the detailed router routes those nets among the wires of the start.
 
+The router computes pin access afresh and splits its wires at the lines of
+the global-route grid, where the windows of its passes begin and end. A wire
+of the start that ends on such a line inside a pin's M2 shape, with the pin's
+access point beyond the line, stops it with DRT-1231 when a window edge falls
+on that line (a net the ECO did not touch). Before each detailed route, the
+wires of every such net (``eco/pass_check/planar_nets.py``: 60 nets of the
+start) are removed, so that they are routed again from their global routes,
+and a run that still stops on DRT-1231 adds the net it names to a list whose
+wires the next run removes (``eco/pass_check/drt_retry.tcl``; make tries three
+runs).
+
+The edit balances the clock branches and repairs hold on parasitics estimated
+from the placement, which the routes can change by tens of picoseconds where a
+new clock net is short and the start's wires crowd it. A hold ECO therefore
+runs on the routed database (``eco/pass_check/hold.tcl``, then
+``eco/pass_check/hold_route.tcl``), on its extracted parasitics and with the
+edit's constraints:
+
+* a new gate's branch whose registers' mean clock arrival at FF is later than
+  the start registers' mean by more than half a delay buffer (6 ps) loses
+  delay buffers, nearest its BUFx16f first, until it is within that;
+* each endpoint under the 7 ps hold margin at SS or FF whose pin belongs to a
+  new cell, or whose net a new cell drives, is mended: a new buffer that
+  drives that pin alone takes the next slower hold cell, and otherwise HB
+  hold cells go in front of the pin, at most three in series, each as slow as
+  the endpoint's setup slack allows while it stays above 5 ps;
+* a miss between two cells of the start, or at an output port, is listed in
+  the stage's report and left, since the frozen design may not change there.
+
+The hold cells are legalised with every other cell locked, the changed nets
+lose their wires and are routed globally, the rows are filled again, and the
+detailed route runs in a session of its own, as the router needs most of the
+machine's memory. The stage's database, ``8_pass_final``, is the one that is
+handed off and signed off.
+
 Frozen design and bounds
 ------------------------
 
@@ -1267,18 +1302,20 @@ cells added      1,042  under 1 % of the 104,247 cells of the start, the
                         663 cells of logic, 3 clock buffers, at most 24 delay
                         buffers (8 a gate), 32 scan buffers, at most 27
                         scan-enable buffers (one for each four new registers)
-                        and at most 220 read buffers, and the repair adds the
-                        rest; the bound holds them all.
+                        and at most 220 read buffers, and the repair and the
+                        hold ECO add the rest; the bound holds them all.
 cells removed    1      the tie cell of result bit 31. Fill is not counted.
 cells resized    0      every cell of the start is held during the repair.
 cells moved      0      every cell of the start is locked during legalising.
-nets rerouted    1,450  the nets of the start that gain or lose a pin: at
+nets rerouted    1,500  the nets of the start that gain or lose a pin: at
                         most 297 fan-in signals, 30 clock nets (leaves at
                         four new sinks each and the three gates' inputs), 34
                         scan-enable nets, 16 scan links and the port net,
-                        378 in all, and at most one more net of the start
-                        for each added cell, which the router may move to
-                        reach the new pins (1,042), rounded up.
+                        378 in all; the 60 nets whose wire ends on a grid
+                        line inside an M2 pin, which are routed afresh; and
+                        at most one more net of the start for each added
+                        cell, which the router may move to reach the new
+                        pins (1,042); 1,480, rounded up.
 ===============  =====  ===================================================
 
 ``frozen.except`` names the new registers (those of ``smp_pass_check`` and
