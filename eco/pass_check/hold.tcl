@@ -11,7 +11,9 @@
 # the hold misses that end on or are driven by new cells, and routes the
 # changed nets globally; hold_route.tcl routes them in detail in a session of
 # its own, as the router needs most of the memory. Cells of the start are
-# never resized or moved, and no net between two cells of the start changes.
+# never resized or moved. A miss between two cells of the start is mended by
+# hold cells in front of its pin as well, since the frozen logic allows
+# buffers; each miss's path before the ECO goes to 8_3_pass_hold_paths.txt.
 set flow_dir [file dirname [file normalize [info script]]]
 set corners  {ss ff}
 source $flow_dir/../corners.tcl
@@ -110,7 +112,8 @@ foreach gate $new_gates {
 # of result bit 31). A new single-load buffer in front of the pin takes the
 # next slower hold cell; otherwise hold cells go in front of the pin, at most
 # three in series, while the endpoint's setup slack stays above its floor.
-# Misses between two cells of the start are listed and left.
+# A miss between two cells of the start gets hold cells in front of its pin
+# in the same way; a miss at an output port is listed and left.
 set added_cells {}
 set resized_cells [dict create]
 set left {}
@@ -140,9 +143,7 @@ proc mend {pin_name} {
     set driver [net_driver $net]
     set sink_new [is_new [$iterm getInst]]
     set driver_new [expr {$driver ne "" && [is_new [$driver getInst]]}]
-    if {!$sink_new && !$driver_new} {
-        return "start"
-    }
+    set kind [expr {$sink_new || $driver_new ? "new" : "start"}]
 
     # A new buffer that drives this pin alone is slowed first.
     if {$driver_new} {
@@ -207,24 +208,33 @@ proc mend {pin_name} {
         set setup [pin_slack $pin_name max]
         if {$setup ne "" && $setup < $setup_floor} break
     }
-    return "new"
+    return $kind
 }
 
+set start_mended 0
+file delete $reports_dir/8_3_pass_hold_paths.txt
 foreach entry [hold_misses] {
     lassign $entry pin slack corner
+    if {[string first / $pin] >= 0} {
+        report_checks -path_delay min -to [get_pins $pin] -scenes $corner -digits 1 \
+            >> $reports_dir/8_3_pass_hold_paths.txt
+    }
     set kind [mend $pin]
     set after [pin_slack $pin min]
-    if {$kind ne "new"} {
+    if {$kind eq "port"} {
         lappend left $entry
-        note [format "pass_check: %s %.1f ps at %s: %s, left" $pin $slack $corner \
-                  [expr {$kind eq "port" ? "an output port" : "between cells of the start"}]]
+        note [format "pass_check: %s %.1f ps at %s: an output port, left" $pin $slack $corner]
     } else {
-        note [format "pass_check: %s %.1f ps at %s: now %s ps, setup %s ps" $pin $slack $corner \
+        if {$kind eq "start"} {
+            incr start_mended
+        }
+        note [format "pass_check: %s %.1f ps at %s (%s): now %s ps, setup %s ps" $pin $slack $corner \
+                  [expr {$kind eq "start" ? "between cells of the start" : "new logic"}] \
                   [expr {$after eq "" ? "untimed" : [format %.1f $after]}] \
                   [expr {[pin_slack $pin max] eq "" ? "untimed" : [format %.1f [pin_slack $pin max]]}]]
     }
 }
-note "pass_check: [llength $added_cells] hold cells added, [dict size $resized_cells] new buffers slowed, [llength $removed_cells] delay buffers taken out, [llength $left] misses at ports or between cells of the start left"
+note "pass_check: [llength $added_cells] hold cells added, [dict size $resized_cells] new buffers slowed, [llength $removed_cells] delay buffers taken out, $start_mended misses between cells of the start among the mended, [llength $left] misses at output ports left"
 
 # ----------------------------------------------------------------------------
 # Placement of the hold cells

@@ -172,14 +172,15 @@ proc load_start_cells {def_file} {
     return $cells
 }
 
-# Extracted parasitics of the routed database at both corners, with the
-# placement estimate under them for the nets that the stage changes
+# Extracted parasitics of the routed database at both corners. A net that
+# the stage makes has none and is timed on its pin loads alone, which
+# understates its delay: safe for hold. (A placement estimate under the
+# extracted parasitics stopped the resizer's buffer insertion with EST-0104.)
 proc extract_and_read {spef} {
     global corners platform_dir
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
-    estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
