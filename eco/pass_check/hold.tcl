@@ -181,13 +181,14 @@ proc mend {pin_name} {
         set name "pass_check_hold_$buffer_index"
         lassign [centre [$iterm getInst]] x y
         dict set changed_nets $net 1
-        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $pin_name] \
-            -buffer_name $name -net_name "pass_check_hold_net_$buffer_index"
+        # The hold cell takes the pin's place on its net and drives the pin.
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $hold_cells 0]] $name]
+        set out_net [odb::dbNet_create $block "pass_check_hold_net_$buffer_index"]
         incr buffer_index
-        set buffer [$block findInst $name]
-        if {$buffer eq "NULL"} {
-            error "pass_check: insert_buffer made no $name"
-        }
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out_net
+        $iterm connect $out_net
         # Beside its load; the legaliser finds it a site.
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
