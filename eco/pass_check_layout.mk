@@ -112,7 +112,11 @@ $(BUILD_DIR)/8_pass.v $(BUILD_DIR)/8_pass.def: $(BUILD_DIR)/8_pass.odb ;
 # Hold ECO on the extracted routes: the edit and its global route, then the
 # detailed route in a session of its own, as the router needs most of the
 # memory. 8_pass_final is the database that is handed off.
-$(BUILD_DIR)/8_3_pass_hold_grt.odb: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/7_eco.def \
+# Parasitics of the routed database, in a session that does not write it
+$(BUILD_DIR)/8_pass.spef: $(BUILD_DIR)/8_pass.odb $(call stamps,eco/pass_check/extract.tcl eco/corners.tcl)
+	$(call run,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(PASS_OPENROAD) eco/pass_check/extract.tcl,8_2_pass_extract)
+
+$(BUILD_DIR)/8_3_pass_hold_grt.odb: $(BUILD_DIR)/8_pass.odb $(BUILD_DIR)/8_pass.spef $(BUILD_DIR)/7_eco.def \
                                     $(call stamps,eco/pass_check/hold.tcl eco/pass_check/hold_common.tcl \
                                         eco/corners.tcl flow/settings.tcl constraints/alcor_smp_func.sdc)
 	$(call run,$(PASS_OPENROAD) eco/pass_check/hold.tcl,8_3_pass_hold)

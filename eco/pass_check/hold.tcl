@@ -5,8 +5,8 @@
 
 # The edit balanced the new clock branches and repaired hold on parasitics
 # estimated from the placement. On the global routes six endpoints were below
-# zero at FF (R15), and only the extracted routes tell. This stage extracts
-# the routed database, takes delay buffers out of a new clock gate's branch
+# zero at FF (R15), and only the extracted routes tell. This stage times
+# the routed database on its extracted parasitics, takes delay buffers out of a new clock gate's branch
 # whose registers are clocked late against the start registers' mean, mends
 # the hold misses that end on or are driven by new cells, and routes the
 # changed nets globally; hold_route.tcl routes them in detail in a session of
@@ -54,11 +54,14 @@ if {$new_count == 0 || $new_count > 1100} {
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set spef $results_dir/8_3_pass_hold_in.spef
-extract_and_read $spef
+# The routed database's parasitics come from extract.tcl, whose session
+# does not write the database (extraction rewrites the wires).
+foreach corner $corners {
+    read_spef -corner $corner $results_dir/8_pass.spef
+}
 read_constraints
 
-note "pass_check: $input read and extracted at [expr {[clock seconds] - $started}] s"
+note "pass_check: $input and its extracted parasitics read at [expr {[clock seconds] - $started}] s"
 note "pass_check: routed, before: [worst_slacks]"
 report_timing_files 8_3_pass_before
 report_misses "on the routed database"
@@ -344,6 +347,5 @@ global_connect
 check_placement -verbose
 
 write_db $results_dir/8_3_pass_hold_grt.odb
-file delete $spef
 note "pass_check: hold edit took [expr {[clock seconds] - $started}] s"
 close $report
