@@ -58,8 +58,13 @@ the rows and wires on every layer: it is not a metal-only change, and the
 chip's base layers change with it. It keeps the outline, the pins and their
 order, the grid and every cell of the start in its place and size (frozen
 check of its sign-off configuration). Release 1.1 is not signed off yet, and
-the hand-off views remain those of release 1.0.1; its record is
-``runs/r15_pass_check.rst``.
+the hand-off views remain those of release 1.0.1; its records are
+``runs/r15_pass_check.rst`` and ``runs/r16_pass_route.rst``. The database
+that it will hand off is ``8_pass_final``: the ECO routed in detail, then a
+hold ECO on its extracted routes (hold cells, two slower scan-segment
+buffers and fewer delay buffers in the new clock branches) with its own
+incremental route. Its views are written one corner a session, as release
+1.0.1's are.
 
 The worst slacks of both databases, over registers and ports, are listed
 below in ps. No endpoint of either database fails.

@@ -1271,13 +1271,14 @@ edit's constraints:
 * a new gate's branch whose registers' mean clock arrival at FF is later than
   the start registers' mean by more than half a delay buffer (6 ps) loses
   delay buffers, nearest its BUFx16f first, until it is within that;
-* each endpoint under the 7 ps hold margin at SS or FF whose pin belongs to a
-  new cell, or whose net a new cell drives, is mended: a new buffer that
-  drives that pin alone takes the next slower hold cell, and otherwise HB
-  hold cells go in front of the pin, at most three in series, each as slow as
-  the endpoint's setup slack allows while it stays above 5 ps;
-* a miss between two cells of the start, or at an output port, is listed in
-  the stage's report and left, since the frozen design may not change there.
+* each endpoint under the 7 ps hold margin at SS or FF is mended: a new
+  buffer that drives that pin alone takes the next slower hold cell, and
+  otherwise HB hold cells go in front of the pin, at most three in series,
+  each as slow as the endpoint's setup slack allows while it stays above
+  5 ps, and only where that slack is at least 25 ps. A miss between two cells
+  of the start is mended the same way, with hold cells only, since the
+  frozen logic allows buffers and no cell of the start is resized; a miss at
+  an output port is listed in the stage's report and left.
 
 The hold cells are legalised with every other cell locked, the changed nets
 lose their wires and are routed globally, the rows are filled again, and the

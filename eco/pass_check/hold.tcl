@@ -5,15 +5,16 @@
 
 # The edit balanced the new clock branches and repaired hold on parasitics
 # estimated from the placement. On the global routes six endpoints were below
-# zero at FF (R15), and only the extracted routes tell. This stage times
-# the routed database on its extracted parasitics, takes delay buffers out of a new clock gate's branch
-# whose registers are clocked late against the start registers' mean, mends
-# the hold misses that end on or are driven by new cells, and routes the
-# changed nets globally; hold_route.tcl routes them in detail in a session of
-# its own, as the router needs most of the memory. Cells of the start are
-# never resized or moved. A miss between two cells of the start is mended by
-# hold cells in front of its pin as well, since the frozen logic allows
-# buffers; each miss's path before the ECO goes to 8_3_pass_hold_paths.txt.
+# zero at FF (R15), and only the extracted routes tell. This stage times the
+# routed database on its extracted parasitics, takes delay buffers out of a
+# new clock gate's branch whose registers are clocked late against the start
+# registers' mean, mends the hold misses with slower new buffers or hold
+# cells, and routes the changed nets globally; hold_route.tcl routes them in
+# detail in a session of its own, as the router needs most of the memory.
+# Cells of the start are never resized or moved. A miss between two cells of
+# the start is mended by hold cells in front of its pin as well, since the
+# frozen logic allows buffers; each miss's path before the ECO goes to
+# 8_3_pass_hold_paths.txt.
 set flow_dir [file dirname [file normalize [info script]]]
 set corners  {ss ff}
 source $flow_dir/../corners.tcl
