@@ -141,8 +141,14 @@ pass-check-views: $(BUILD_DIR)/8_pass_final.gds $(BUILD_DIR)/8_pass_final.lef $(
 
 .PRECIOUS: $(BUILD_DIR)/8_pass_final_%.spef
 
+# KLayout's DEF reader also reads every LEF in the DEF's folder, where the
+# abstracts of all three databases (each a MACRO alcor_smp) lie; it then
+# stops on a duplicate macro. The DEF is streamed from a folder of its own.
 $(BUILD_DIR)/8_pass_final.gds: $(BUILD_DIR)/8_pass_final.def $(call stamps,flow/stream.py)
-	$(call run,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM_DIR)/KLayout/asap7.lyt 'fake(ram|regfile).*' \
+	@mkdir -p $(BUILD_DIR)/pass_stream
+	@cp $< $(BUILD_DIR)/pass_stream/8_pass_final.def
+	$(call run,$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/pass_stream/8_pass_final.def $@ \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt 'fake(ram|regfile).*' \
 	    "$(ECO_LEF_FILES)" "$(ECO_GDS_FILES)",8_pass_final_gds)
 
 $(BUILD_DIR)/8_pass_final.lef: $(BUILD_DIR)/8_pass_final.odb $(call stamps,eco/pass_check/views.tcl eco/corners.tcl)
