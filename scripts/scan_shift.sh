@@ -43,8 +43,9 @@ echo "$lengths" | grep -qvE '^[0-9]+$' && fail "unreadable chain length in $chai
 
 # Yosys skips the clock gates, whose Liberty has only a statetable, so a
 # model is written here for each gate master of the netlist.
+# The leakage-recovery ECO and the second-pass check ECO hold RVT cells too.
 libraries=""
-for vt in LVT SLVT; do
+for vt in LVT SLVT RVT; do
     for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
                  SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
         libraries="$libraries read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$group;"
