@@ -46,6 +46,8 @@ R14   aca9795  route ECO     +3.1    0        +7.0        n/a          0       6
 R14   aca9795  leakage ECO   +3.1    0        +7.0        n/a          0       RVT 32.0 %, slew 286.6 ps
 R15   d2dda95  leakage ECO   +4.5    0        +7.0        n/a          n/a     rebuild, RVT 32.0 %
 R15   df96399  pass ECO grt  +5.8    n/a      -44.4       n/a          n/a     812 cells added
+R16   df96399  pass route    +3.3    n/a      -22.5       n/a          0       seven passes, 47 min
+R16   df96399  pass hold     +3.7    0        +7.0 (FF)   n/a          0       815 cells added
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -57,7 +59,10 @@ leakage-recovery ECO on R10 in ``r10_leakage_eco_trial.rst``. Release 1.0.1's ru
 from a clean checkout, both sign-off runs SIGNOFF PASS) is in ``r14_release_101.rst``. R15, the rebuild of
 release 1.0.1's databases and the first runs of the second-pass check ECO on it, is in ``r15_pass_check.rst``;
 its rows are the flow's own views (the ECO's timing reports, and the edit's report on the global routes with
-scan free and ``scan_mode`` held at 0), not sign-off. Slack at the clock tree and global
+scan free and ``scan_mode`` held at 0), not sign-off. R16, the detailed route of that ECO and its hold ECO on
+the extracted routes, is in ``r16_pass_route.rst``; its route row is the hold stage's view of the routed
+database (both corners, extracted), and its hold row the ECO's timing reports of ``8_pass_final`` by corner
+(func setup at SS, hold at FF); the RTL column gives the patched RTL's base commit, as the patches did not change. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.

@@ -78,25 +78,36 @@ it.
 Release 1.1 (the second-pass check, `PASS_ERR`) is in progress and not signed off. Its specification, model, RTL,
 testbench and fault patches are in `eco/pass_check/` and apply to a copy (`eco/pass_check.mk`); the patched design
 passed its functional sign-off tables in an earlier session. It is an all-layer ECO, not metal-only, because the
-block has no spare cells: new cells go into the rows and their wires onto every layer. The ECO
-(`eco/pass_check/eco.tcl`, `make pass-check-eco`) now runs to a routed database on the leakage-recovery ECO database
-of run R15 (a rebuild of release 1.0.1's databases in this session, `runs/r15_pass_check.rst`): it adds 812 cells
-(663 of logic, 71 read buffers, 3 clock-gate buffers and 14 delay buffers, 32 scan buffers, 7 scan-enable buffers,
-22 repair buffers), removes the tie cell of result bit 31, moves and resizes no cell of the start, and stitches the
-107 new registers into the 16 chains (880 or 881 flops each). Each new gate's registers are clocked within 7.3 ps of the start
-registers' mean arrival at SS and 5.8 ps at FF. A frozen check of the
-global-route database of an earlier edit (before the clock-branch delay buffers) passes (8 of 8 items: no logic, placement or clock-tree change outside the
-named change, ports, pins, pin order and outline unchanged). Open: six hold endpoints below zero at FF on the global
-routes (worst -43.3 ps, between two new scan registers, on nets that the edit's repair holds), the detailed route
-of the ECO (stopped unfinished in its first pass), the ECO database's sign-off, views and Vt figures, and
-the release `make signoff` of three databases. Release 1.0.1 stays the signed-off release.
+block has no spare cells: new cells go into the rows and their wires onto every layer. The ECO (`make
+pass-check-eco`) runs on the leakage-recovery ECO database of run R15 (a rebuild of release 1.0.1's databases,
+`runs/r15_pass_check.rst`): the edit adds 812 cells (663 of logic, 71 read buffers, 3 clock-gate buffers and 14
+delay buffers, 32 scan buffers, 7 scan-enable buffers, 22 repair buffers), removes the tie cell of result bit 31,
+moves and resizes no cell of the start, and stitches the 107 new registers into the 16 chains (880 or 881 flops
+each). Run R16 (`runs/r16_pass_route.rst`) routed it in detail for the first time: 0 violations after seven passes
+(47 min at 12 threads), once the 60 nets of the start whose wire ends on a global-route grid line inside an M2 pin
+are routed afresh (two earlier tries stopped on DRT-1231 at such nets). On the extracted routes the three new clock
+branches were 11 to 24 ps late at FF and 40 endpoints were under the 7 ps hold margin (worst -22.5 ps); the hold
+ECO on the routed database (`eco/pass_check/hold.tcl`) took 5 delay buffers out, slowed 2 scan-segment buffers and
+added 8 hold cells, after which its own view showed every miss above the margin. On `8_pass_final` the ECO's own timing by corner gives func setup +3.74 ps at SS and hold +6.98 ps at FF in both
+modes, RVT 31.8 % and SLVT 5.8 % of 105,061 cells, and the shift simulation passes all 16 chains. Its sign-off
+(`signoff/alcor_smp_pass.toml`, R16: SIGNOFF FAIL, 22 checks passed) does not pass: the frozen, slack, DRC, LVS,
+routing, electrical and faults checks pass, but the final netlist sets `PASS_ERR` in every result of the gate-level
+bench, 91 registers differ from the patched RTL (the new signature registers and 25 bits of a register of the start)
+and 323 from the synthesised patched netlist, two new clock pins have 75.4 ps of slew at TT (at most 60), and the
+route moved 1,795 nets of the start against the bound of 1,500. Release 1.1 is blocked on the ECO's logic until that is traced and the ECO run again; the release
+`make signoff` of three databases was not run. Release 1.0.1 stays
+the signed-off release.
 
 Known weaknesses:
 
 - The block is about twice the requirements' 50,000 cells. The locked limit plans 100,000 cells at synthesis and
   its size check allows 1.5 times that, which the synthesised 100,441 meet; the design was neither padded nor cut.
 - A detailed route takes about an hour at eight threads and 36 GB, and the timing ECO's incremental route another
-  half hour, since each of its passes covers the whole block.
+  half hour, since each of its passes covers the whole block. The second-pass check ECO's two incremental routes
+  took 47 and 46 min at 12 threads (R16).
+- The second-pass check ECO's netlist fails the gate-level bench (`PASS_ERR` set in every result) and the
+  equivalence check on 323 registers (R16, `runs/r16_pass_route.rst`); the netlist comparison that picks the start
+  signals the new logic reads matches them by random simulation, which is suspected and not yet traced.
 - Setup at SS is +3.1 ps in both databases; the route ECO and the leakage ECO keep it at least 0 but do not add
   margin to it.
 - Release 1.0's leakage-recovery ECO gave its guard bands to `find_timing_paths -slack_max` in seconds, which the
@@ -141,7 +152,7 @@ threads and the sign-off's jobs (8 and 4 by default).
 | `make signoff` | the whole sign-off runs of the final database, of the leakage-recovery ECO database and of the second-pass check ECO database, then every own check; it takes hours. The runs hold their figures to `runs/signoff.csv`; `SIGNOFF_RECORD=--record` writes them instead, for a run whose figures are meant to change, and `PASS_RECORD=--record` does so for the third run alone. Each step's wall time goes to `build/alcor_smp/logs/stage_times.txt` |
 | `make eco`, `make eco-views`, `make eco-timing`, `make eco-vt`, `make eco-power` | the leakage-recovery ECO on the final database, its hand-off views, timing by corner and mode, Vt share and leakage |
 | `make pass-check-src`, `make pass-check-design`, `make pass-check-model`, `make pass-check-cases` | release 1.1: the patched copy of the design in `build/pass_check/`, its design description for `signoff/alcor_smp_pass.toml`, its model tests and its case files written again by the generator |
-| `make pass-check-synth`, `make pass-check-eco`, `make pass-check-views`, `make pass-check-timing`, `make pass-check-vt`, `make pass-check-power`, `make pass-check-scan-shift` | release 1.1: synthesis of the patched RTL, the all-layer ECO on the leakage-recovery ECO database (`8_pass.odb`), its hand-off views, timing by corner and mode, Vt share, leakage and the shift simulation of its chains |
+| `make pass-check-synth`, `make pass-check-eco`, `make pass-check-views`, `make pass-check-timing`, `make pass-check-vt`, `make pass-check-power`, `make pass-check-scan-shift` | release 1.1: synthesis of the patched RTL, the all-layer ECO on the leakage-recovery ECO database: edit and global route, detailed route (`8_pass.odb`), hold ECO on the extracted routes with its own route (`8_pass_final.odb`, the database handed off and signed off), its hand-off views, timing by corner and mode, Vt share, leakage and the shift simulation of its chains |
 | `make scan-shift`, `make xcheck`, `make east-latency`, `make vt-share`, `make clock-report`, `make check-floorplan` | the project's own checks |
 | `make bench-lanes8` | the bench's workload run at `LANES` = 8 |
 | `python3 model/gen_cases.py` | rewrites the bench's case files in `tests/cases/` |
