@@ -16,7 +16,7 @@ The clone's scripts were brought to the commits of branch ``pass-hold``. The
 patched RTL of those commits is byte-for-byte that of df96399 (the patches
 did not change), so synthesis, the netlist comparison and the edit were not
 run again: the new content stamp of the patched RTL (``rtl.md5``) was written
-by make and dated before the synthesised netlist of 21:26 by hand, once, so
+by make and dated before the synthesised netlist of 21:26 with ``touch``, once, so
 that make takes that netlist as up to date. Every later stage ran under make.
 The route and hold stages ran at the commits named below; the views,
 timing, Vt, shift and sign-off runs ran at f8c0025 with the later
@@ -42,7 +42,7 @@ Attempt   Commit       Outcome
                        and 1 left 5,285 and 1,007; pass 2 stopped with
                        DRT-1231 on ``u_egress.e3_q[125]$_DFF_P_/D`` (net
                        ``beat_q[125]``, not touched).
-2         a1dc080      01:22, both nets afresh; stopped by hand at 01:46 in
+2         a1dc080      01:22, both nets afresh; stopped at 01:46 in
                        pass 0 (5,293 violations after it) once the cause was
                        found.
 3         abf4681      01:48 to 02:32 (2,839 s): the 60 nets below afresh
@@ -125,7 +125,7 @@ its script: the resizer's buffer insertion on the extracted parasitics with a
 placement estimate under them stopped with EST-0104, and ``insert_buffer``
 left no cell under the name given; the hold cells are now made by odb.
 
-The first try of the hold ECO's route (02:51, stopped by hand at 03:14)
+The first try of the hold ECO's route (02:51, stopped at 03:14)
 found 2,681,347 violations at 90 % of its first pass, on nets that the stage
 had not touched: ``hold.tcl`` had extracted the routed database in its own
 session and then written that database, and extraction rewrites the wires
