@@ -283,7 +283,12 @@ random values and not on the bench's), and why 25 bits of a register of the
 start (``part_q``) differ from the RTL, which no part of the method should
 change. As ``sl_data`` matches the RTL, its differences from the
 synthesised netlist may come from the register correspondence between the
-two netlists; the wrong ``PASS_ERR`` is real in simulation either way.
+two netlists; the wrong ``PASS_ERR`` is real in simulation either way. A
+first lead: the netlist comparison matched five registers that synthesis
+numbers instead of naming (``8_pass_cones.txt``: ``_111810_ = _111241_``,
+``_111811_ = _111242_``, ``_127417_ = _126840_``, ``_127418_ = _126841_``,
+``_127419_ = _126842_``), and ``_126840_`` is one of the registers whose next
+state differs from the synthesised netlist.
 
 
 
