@@ -80,22 +80,26 @@ set removed_cells {}
 global_route -start_incremental
 
 foreach gate $new_gates {
-    lassign [branch_of $gate] delays leaf_buffer pins
+    lassign [branch_of $gate] delays leaf_buffers pins
     lassign [mean_arrivals $pins] late soon
     set before [format "%.1f ps at SS (%+.1f), %.1f ps at FF (%+.1f)" $late [expr {$late - $mean_late}] \
                     $soon [expr {$soon - $mean_soon}]]
     set taken 0
     while {[llength $delays] && $soon - $mean_soon > $delay_step_ps / 2} {
-        # The delay buffer that drives the leaf buffer goes, and the leaf
-        # buffer reads the net above it.
+        # The delay buffer that drives the leaf buffers goes, and the leaf
+        # buffers read the net above it.
         set delay [lindex $delays 0]
         set delays [lrange $delays 1 end]
         set above [[$delay findITerm A] getNet]
         set below [[$delay findITerm Y] getNet]
-        [$leaf_buffer findITerm A] disconnect
+        foreach leaf_buffer $leaf_buffers {
+            [$leaf_buffer findITerm A] disconnect
+        }
         [$delay findITerm A] disconnect
         [$delay findITerm Y] disconnect
-        [$leaf_buffer findITerm A] connect $above
+        foreach leaf_buffer $leaf_buffers {
+            [$leaf_buffer findITerm A] connect $above
+        }
         lappend removed_cells [$delay getName]
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $below

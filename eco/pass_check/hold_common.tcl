@@ -114,12 +114,13 @@ proc mean_arrivals {pins} {
     return [list [expr {$late / $count}] [expr {$soon / $count}]]
 }
 
-# The branch below a new gate: its registers' clock pins and the delay
-# buffers between the gate and its leaf buffer, nearest the leaf first
+# The branch below a new gate: the delay buffers between the gate and its
+# leaf buffers, nearest the leaves first, the leaf buffers and its
+# registers' clock pins
 proc branch_of {gate} {
     set gated [[$gate findITerm GCLK] getNet]
     set delays {}
-    set leaf_buffer ""
+    set leaf_buffers {}
     set net $gated
     while {1} {
         set next ""
@@ -131,22 +132,24 @@ proc branch_of {gate} {
                 lappend delays $inst
                 set next [[$inst findITerm Y] getNet]
             } elseif {[string match pass_check_clkbuf_* $name]} {
-                set leaf_buffer $inst
+                lappend leaf_buffers $inst
             }
         }
         if {$next eq ""} break
         set net $next
     }
-    if {$leaf_buffer eq ""} {
+    if {$leaf_buffers eq {}} {
         error "pass_check: no leaf buffer below [$gate getName]"
     }
     set pins {}
-    foreach iterm [[[$leaf_buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [get_pins [pin_of $iterm]]
+    foreach leaf_buffer $leaf_buffers {
+        foreach iterm [[[$leaf_buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [pin_of $iterm]]
+            }
         }
     }
-    return [list [lreverse $delays] $leaf_buffer $pins]
+    return [list [lreverse $delays] $leaf_buffers $pins]
 }
 
 # The cells of the start, by name with their masters, from the

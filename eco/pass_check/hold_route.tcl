@@ -95,7 +95,7 @@ report_misses "after the hold ECO"
 lassign [mean_arrivals [start_clock_pins]] mean_late mean_soon
 note [format "pass_check: start registers' mean clock arrival %.1f ps at SS, %.1f ps at FF" $mean_late $mean_soon]
 foreach gate [new_gates] {
-    lassign [branch_of $gate] delays leaf_buffer pins
+    lassign [branch_of $gate] delays leaf_buffers pins
     lassign [mean_arrivals $pins] late soon
     note [format "pass_check: clock gate %s: %d delay buffers, its registers' mean arrival %.1f ps at SS (%+.1f), %.1f ps at FF (%+.1f)" \
               [$gate getName] [llength $delays] $late [expr {$late - $mean_late}] $soon [expr {$soon - $mean_soon}]]
