@@ -86,19 +86,23 @@ foreach gate $new_gates {
                     $soon [expr {$soon - $mean_soon}]]
     set taken 0
     while {[llength $delays] && $soon - $mean_soon > $delay_step_ps / 2} {
-        # The delay buffer that drives the leaf buffers goes, and the leaf
-        # buffers read the net above it.
+        # The last delay buffer of the chain goes, and what it drove (the
+        # trunk or the leaf buffer) reads the net above it.
         set delay [lindex $delays 0]
         set delays [lrange $delays 1 end]
         set above [[$delay findITerm A] getNet]
         set below [[$delay findITerm Y] getNet]
-        foreach leaf_buffer $leaf_buffers {
-            [$leaf_buffer findITerm A] disconnect
+        set loads {}
+        foreach iterm [$below getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                $iterm disconnect
+            }
         }
         [$delay findITerm A] disconnect
         [$delay findITerm Y] disconnect
-        foreach leaf_buffer $leaf_buffers {
-            [$leaf_buffer findITerm A] connect $above
+        foreach iterm $loads {
+            $iterm connect $above
         }
         lappend removed_cells [$delay getName]
         odb::dbInst_destroy $delay

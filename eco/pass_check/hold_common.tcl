@@ -114,9 +114,9 @@ proc mean_arrivals {pins} {
     return [list [expr {$late / $count}] [expr {$soon / $count}]]
 }
 
-# The branch below a new gate: the delay buffers between the gate and its
-# leaf buffers, nearest the leaves first, the leaf buffers and its
-# registers' clock pins
+# The branch below a new gate: the delay buffers below the gate, nearest the
+# leaves first, the leaf buffers (below a trunk buffer where the gate has
+# several) and its registers' clock pins
 proc branch_of {gate} {
     set gated [[$gate findITerm GCLK] getNet]
     set delays {}
@@ -133,6 +133,12 @@ proc branch_of {gate} {
                 set next [[$inst findITerm Y] getNet]
             } elseif {[string match pass_check_clkbuf_* $name]} {
                 lappend leaf_buffers $inst
+            } elseif {[string match pass_check_clktrunk_* $name]} {
+                foreach below [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$below isInputSignal] && [string match pass_check_clkbuf_* [[$below getInst] getName]]} {
+                        lappend leaf_buffers [$below getInst]
+                    }
+                }
             }
         }
         if {$next eq ""} break
