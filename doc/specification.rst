@@ -1222,12 +1222,19 @@ keeps its master, its place and its connections, except that
 
 * a new register joins the clock leaf of the nearest register of its clock,
   at most four new sinks a leaf, or, behind one of the three new clock gates,
-  the gate's own BUFx16f, the tree's only buffer. A new gate hangs on the
-  clock input net of the nearest gate of the start, as the tree's gates do,
-  and BUFx16f delay buffers between it and its buffer bring the mean clock
-  arrival of its registers at FF to within 6 ps of the start registers'
-  mean, since the start's gates reach their registers through three buffer
-  levels and not one;
+  a BUFx16f leaf buffer, the tree's only buffer. A gate's registers are split
+  in halves along the longer side until the centres of each group span at
+  most 24 um (half perimeter; the tree's own leaves span 19 um at the median
+  and 35 um at the 90th percentile), each group has its leaf buffer at its
+  centre, and a BUFx16f trunk beside the gate drives the leaf buffers where
+  there are several. A new gate hangs on the clock input net of the nearest
+  gate of the start whose clock comes from the same root through the tree's
+  buffers (for the three new gates, the clock port: a gate behind the
+  candidate unit's ``clk_cand`` stands nearer two of them, and on its net
+  the new registers would be clocked only while that unit has work). BUFx16f
+  delay buffers below the new gate bring the mean clock arrival of its
+  registers at FF to within 6 ps of the start registers' mean, since the
+  start's gates reach their registers through three buffer levels;
 * a new register's scan enable joins the net of the nearest scan flop of the
   start, at most four to a net, or a BUFx4 of its own on the net above it;
 * the chains gain the new registers so that they stay 16 and within one flop
@@ -1270,7 +1277,7 @@ edit's constraints:
 
 * a new gate's branch whose registers' mean clock arrival at FF is later than
   the start registers' mean by more than half a delay buffer (6 ps) loses
-  delay buffers, nearest its BUFx16f first, until it is within that;
+  delay buffers, the last of the chain first, until it is within that;
 * each endpoint under the 7 ps hold margin at SS or FF is mended: a new
   buffer that drives that pin alone takes the next slower hold cell, and
   otherwise HB hold cells go in front of the pin, at most three in series,
@@ -1300,7 +1307,9 @@ Figure           Bound  Derivation
 ===============  =====  ===================================================
 cells added      1,042  under 1 % of the 104,247 cells of the start, the
                         requirement on an ECO of this kind. The method adds
-                        663 cells of logic, 3 clock buffers, at most 24 delay
+                        663 cells of logic, a leaf buffer for each group of
+                        new registers and a trunk for each gate with several
+                        (18 in all in R17), at most 24 delay
                         buffers (8 a gate), 32 scan buffers, at most 27
                         scan-enable buffers (one for each four new registers)
                         and at most 220 read buffers, and the repair and the
@@ -1308,15 +1317,20 @@ cells added      1,042  under 1 % of the 104,247 cells of the start, the
 cells removed    1      the tie cell of result bit 31. Fill is not counted.
 cells resized    0      every cell of the start is held during the repair.
 cells moved      0      every cell of the start is locked during legalising.
-nets rerouted    1,500  the nets of the start that gain or lose a pin: at
-                        most 297 fan-in signals, 30 clock nets (leaves at
-                        four new sinks each and the three gates' inputs), 34
-                        scan-enable nets, 16 scan links and the port net,
-                        378 in all; the 60 nets whose wire ends on a grid
-                        line inside an M2 pin, which are routed afresh; and
-                        at most one more net of the start for each added
-                        cell, which the router may move to reach the new
-                        pins (1,042); 1,480, rounded up.
+nets rerouted    2,600  the nets whose wires differ between the start and
+                        the ECO database, the ECO's own new nets included
+                        (R16 counted 1,795 with 815 cells added; the first
+                        bound, 1,500, counted only nets of the start): one
+                        new net for each added cell (1,042); the nets of the
+                        start that gain or lose a pin: at most 297 fan-in
+                        signals, 30 clock nets (leaves at four new sinks
+                        each and the three gates' inputs), 34 scan-enable
+                        nets, 16 scan links and the port net, 378 in all;
+                        the 60 nets whose wire ends on a grid line inside an
+                        M2 pin, which are routed afresh; and at most one
+                        more net of the start for each added cell, which the
+                        router may move to reach the new pins (1,042);
+                        2,522, rounded up.
 ===============  =====  ===================================================
 
 ``frozen.except`` names the new registers (those of ``smp_pass_check`` and

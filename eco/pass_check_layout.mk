@@ -28,7 +28,7 @@ PASS_LEF        = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
                   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 
 .PHONY: pass-check-synth pass-check-eco pass-check-views pass-check-timing pass-check-vt pass-check-power \
-        pass-check-scan-shift
+        pass-check-scan-shift pass-check-nets pass-check-merged
 
 pass-check-synth: $(PASS_SYNTH_DIR)/1_synth.v
 
@@ -185,6 +185,29 @@ pass-check-vt: $(BUILD_DIR)/8_pass_final.odb
 	@mkdir -p $(REPORTS_DIR)
 	@$(PYTHON_EXE) scripts/vt_share.py $< --recovered --classes > $(REPORTS_DIR)/8_pass_vt.txt; \
 	status=$$?; cat $(REPORTS_DIR)/8_pass_vt.txt; exit $$status
+
+# Nets new or with changed wires against the start, by kind, beside sign-off's
+# nets_rerouted figure (a report, not a check)
+pass-check-nets: $(BUILD_DIR)/7_eco.def $(BUILD_DIR)/8_pass_final.def
+	@mkdir -p $(REPORTS_DIR)
+	@$(PYTHON_EXE) eco/pass_check/net_changes.py $^ $(REPORTS_DIR)/8_pass_nets_moved.txt > $(REPORTS_DIR)/8_pass_nets.txt; \
+	status=$$?; cat $(REPORTS_DIR)/8_pass_nets.txt; exit $$status
+
+# Stand-in for sign-off's RTL comparison on the registers that read a
+# register merged by synthesis (eo_q[22] into eo_q[21], a_at_before[5] into
+# a_at[0]): the final netlist's next state of part_q[140..167] and b_left[1]
+# against the RTL's expressions, with each merged register read as its twin.
+# Each run also reads a wrong twin twice, and each of those must fail.
+pass-check-merged: $(BUILD_DIR)/8_pass_final.v $(PASS_CHECK_SRC)/.patched
+	$(PYTHON_EXE) eco/pass_check/merged_check.py $< $(PASS_CHECK_SRC)/rtl $(PASS_LIBERTY) -- $(PASS_LEF)
+	@for wrong in "--twin-eo 23" "--rank-zero"; do \
+	    if $(PYTHON_EXE) eco/pass_check/merged_check.py $< $(PASS_CHECK_SRC)/rtl $$wrong $(PASS_LIBERTY) -- $(PASS_LEF) \
+	            > $(REPORTS_DIR)/8_pass_merged_wrong.txt 2>&1; then \
+	        echo "merged_check: a wrong twin ($$wrong) passed"; exit 1; \
+	    fi; \
+	    grep '^merged_check: FAIL' $(REPORTS_DIR)/8_pass_merged_wrong.txt || { cat $(REPORTS_DIR)/8_pass_merged_wrong.txt; exit 1; }; \
+	    echo "merged_check: a wrong twin ($$wrong) fails, as it must"; \
+	done
 
 # Leakage and power at TT before and after the ECO, with the leakage-recovery
 # ECO's power script. The activity is the frozen design's workload, so the new
