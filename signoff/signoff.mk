@@ -97,6 +97,8 @@ signoff: $(BUILD_DIR)/6_final.gds views eco-views eco-timing \
 	$(call own_check,pass_check_vt,$(MAKE) --no-print-directory pass-check-vt); \
 	$(call own_check,pass_check_power,$(MAKE) --no-print-directory pass-check-power); \
 	$(call own_check,pass_check_scan_shift,$(MAKE) --no-print-directory pass-check-scan-shift); \
+	$(call own_check,pass_check_merged,$(MAKE) --no-print-directory pass-check-merged); \
+	$(call own_check,pass_check_nets,$(MAKE) --no-print-directory pass-check-nets); \
 	$(call stage_time,own_checks); \
 	\
 	echo "closed database:     $${verdict:-SIGNOFF verdict missing}"; \
