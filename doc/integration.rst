@@ -57,14 +57,21 @@ database. The block has no spare cells, so the change adds standard cells in
 the rows and wires on every layer: it is not a metal-only change, and the
 chip's base layers change with it. It keeps the outline, the pins and their
 order, the grid and every cell of the start in its place and size (frozen
-check of its sign-off configuration). Release 1.1 is not signed off yet, and
+check of its sign-off configuration). Release 1.1 is not released yet, and
 the hand-off views remain those of release 1.0.1; its records are
-``runs/r15_pass_check.rst`` and ``runs/r16_pass_route.rst``. The database
-that it will hand off is ``8_pass_final``: the ECO routed in detail, then a
-hold ECO on its extracted routes (hold cells, two slower scan-segment
-buffers and fewer delay buffers in the new clock branches) with its own
-incremental route. Its views are written one corner a session, as release
-1.0.1's are.
+``runs/r15_pass_check.rst``, ``runs/r16_pass_route.rst`` and
+``runs/r17_pass_clock.rst``. The database that it will hand off is
+``8_pass_final``: the ECO routed in detail, then a hold ECO on its extracted
+routes (hold cells and fewer delay buffers in the new clock branches) with
+its own incremental route. Its views are written one corner a session, as
+release 1.0.1's are. In run R17 it adds 830 cells, removes the tie cell of
+result bit 31, moves and resizes no cell of the start, and meets setup
+(+4.99 ps at SS) and hold (+7.02 ps at FF, +26.7 ps at SS) in both modes, with
+the new registers' clock pins at most 42.9 ps of slew at TT and the
+port-register skew 30.0 ps at SS (at most 50). Its sign-off is open on one item
+that the sign-off tool does not judge for this configuration (the RTL
+comparison of registers that read two registers merged by synthesis, listed
+with its stand-in in ``signoff/pending``); everything else passes.
 
 The worst slacks of both databases, over registers and ports, are listed
 below in ps. No endpoint of either database fails.

@@ -48,6 +48,9 @@ R15   d2dda95  leakage ECO   +4.5    0        +7.0        n/a          n/a     r
 R15   df96399  pass ECO grt  +5.8    n/a      -44.4       n/a          n/a     812 cells added
 R16   df96399  pass route    +3.3    n/a      -22.5       n/a          0       seven passes, 47 min
 R16   df96399  pass hold     +3.7    0        +7.0 (FF)   n/a          0       815 cells added
+R17   41a61dc  pass ECO grt  +5.8    n/a      -44.4       n/a          n/a     818 cells added
+R17   41a61dc  pass route    +3.7    n/a      -3.1        n/a          0       six passes, 65 min
+R17   41a61dc  pass hold     +4.99   0        +7.02 (FF)  n/a          0       830 cells added
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -62,7 +65,10 @@ its rows are the flow's own views (the ECO's timing reports, and the edit's repo
 scan free and ``scan_mode`` held at 0), not sign-off. R16, the detailed route of that ECO and its hold ECO on
 the extracted routes, is in ``r16_pass_route.rst``; its route row is the hold stage's view of the routed
 database (both corners, extracted), and its hold row the ECO's timing reports of ``8_pass_final`` by corner
-(func setup at SS, hold at FF); the RTL column gives the patched RTL's base commit, as the patches did not change. Slack at the clock tree and global
+(func setup at SS, hold at FF); the RTL column gives the patched RTL's base commit, as the patches did not change.
+R17, the same ECO with its new clock gates on a gate of their clock's root and its own leaf buffers, routed and
+hold-repaired again and signed off (one ``tool:`` item open), is in ``r17_pass_clock.rst``; its rows are read as
+R16's, and its RTL column gives the commit of the ECO's scripts. Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.

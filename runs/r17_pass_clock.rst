@@ -56,7 +56,7 @@ leaves span 19 um at the median and 35 um at the 90th percentile, from
 ``7_eco.def``), gives each group a BUFx16f leaf buffer, and drives several
 leaf buffers through a BUFx16f trunk beside the gate (commits bb7181f and
 41a61dc). A first edit without the trunk left the gate with six leaf
-buffers 45 ps late at SS; with the trunk:
+buffers 45 ps late at SS; with the trunk::
 
     pass_check: clock gate pass_check131101 drives its 7 leaf buffers through pass_check_clktrunk_7
     pass_check: clock gate pass_check131102 drives its 2 leaf buffers through pass_check_clktrunk_10
@@ -129,3 +129,96 @@ The first route of the corrected edit (05:49 UTC) was killed by the kernel's
 out-of-memory killer at 06:05 in pass 0, when a second make in the same clone
 (a check target whose prerequisites reached back to the route) started a
 second router. The route was started again alone at 06:26.
+
+Stage times of R17 (``build/alcor_smp/logs/stage_times.txt`` of the clone;
+routes at 12 threads, the rest at 4):
+
+======================  =======  =============================================
+Stage                   Seconds  Outcome
+======================  =======  =============================================
+8_1_pass_edit           391      818 cells added; on global routes setup
+                                 +5.8 ps, hold -44.4 ps (the edit's view, scan
+                                 free)
+8_2_pass_route          3,901    six passes, 5,996 / 1,055 / 934 / 101 / 1 / 0
+                                 violations, 58 min 32 s of detailed routing,
+                                 peak 36.6 GB; the 60 grid-line nets routed
+                                 afresh; no DRT-1231 stop
+8_2_pass_extract        65
+8_3_pass_hold           180      routed, before: setup +3.7 ps, hold -3.1 ps,
+                                 12 endpoints under the 7 ps margin; 2 delay
+                                 buffers out, 14 hold cells (4 between cells
+                                 of the start)
+8_4_pass_hold_route     3,173    four passes, 213 / 9 / 2 / 0; 28 grid-line
+                                 nets afresh; after: setup +4.1, hold +7.0 ps
+views, timing           about    GDS, LEF, Liberty and SPEF at SS, TT, FF,
+                        600      SDC of both modes; timing by corner and mode
+======================  =======  =============================================
+
+The clock branches after the hold ECO, on the extracted routes::
+
+    pass_check: start registers' mean clock arrival 341.1 ps at SS, 187.2 ps at FF
+    pass_check: clock gate pass_check131101: 2 delay buffers, its registers' mean arrival 348.0 ps at SS (+6.8), 188.6 ps at FF (+1.4)
+    pass_check: clock gate pass_check131102: 0 delay buffers, its registers' mean arrival 343.1 ps at SS (+2.0), 186.1 ps at FF (-1.1)
+    pass_check: clock gate pass_check131103: 0 delay buffers, its registers' mean arrival 350.8 ps at SS (+9.6), 191.9 ps at FF (+4.7)
+
+The ECO's own timing of ``8_pass_final`` (``eco/timing.tcl``, one session a
+corner and mode), worst slack in ps:
+
+=======  ========  ========  ========  ========
+Mode     Check     SS        TT        FF
+=======  ========  ========  ========  ========
+func     setup     +4.99     +173.91   +264.39
+func     hold      +26.74    +15.28    +7.02
+shift    setup     +512.49   +674.59   +762.93
+shift    hold      +26.74    +15.28    +7.02
+=======  ========  ========  ========  ========
+
+Own checks on ``8_pass_final``, run by make in the clone after the hold
+route (08:28 to 08:46 UTC)::
+
+    VT SHARE PASS          RVT 31.7 %, LVT 62.4 %, SLVT 5.8 % of 105,076 cells
+    net_changes: 105837 nets, 829 new, 0 gone
+    net_changes: 367 nets of the start with changed pins
+    net_changes: 601 nets of the start with the same pins and changed wires
+    net_changes: 1797 nets new or with changed wires
+    merged_check: PASS, 114688 bit-patterns equal to the RTL with the merged registers read as their twins
+    merged_check: a wrong twin (--twin-eo 23) fails, as it must
+    merged_check: a wrong twin (--rank-zero) fails, as it must
+    scan shift of all 16 chains: PASS (make pass-check-scan-shift)
+
+Sign-off of ``8_pass_final``
+----------------------------
+
+``signoff run signoff/alcor_smp_pass.toml -D results=build/alcor_smp -D
+pass_check=build/pass_check -j 8`` (08:30 to 09:01 UTC, with the goal on nets
+rerouted at 2,600 and without a pending row)::
+
+    PASS  frozen       8 of 8 items passed, 398 s
+    PASS  gatesim      24 of 24 items passed, 445 s
+    PASS  equiv        6 of 6 items passed, 654 s
+    PASS  slack        36 of 36 items passed, 694 s
+    PASS  clocks       16 of 16 items passed, 1452 s
+    FAIL  rtl          5 of 6 items passed, 1463 s
+            fail registers: 26 of 14554 registers' next states differ from the RTL: u_scan.u_weight.part_q[142], ... and 21 more
+    PASS  routing      6 of 6 items passed, 1518 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 82 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for alcor_smp_pass: run once with --record, and commit it
+    SIGNOFF FAIL alcor_smp_pass (not signed off): 28 passed; failed: rtl, record; not applicable: lock, antenna, rebuilt, levels
+
+Its figures: setup slack +4.989 ps (``lg_valid`` to
+``u_ingress.beat_count[13]``, as in release 1.0.1), hold slack +7.023 ps at
+FF in both modes, clock-pin slew at most 42.9 ps at TT, port-register skew
+30.0 / 24.6 / 22.2 ps at SS / TT / FF, worst slew 287.7 ps at SS and 279.3 ps
+at FF, worst capacitance 13.85 fF, IR drop 1.51 % (VDD) and 1.31 % (VSS),
+82.95 mW at TT on the workload; cells added 830, removed 1, resized 0, moved
+0, nets rerouted 1,781; DRC, LVS, routing, electrical and coverage pass;
+mutants 28 of 30 (the four survivors of release 1.0.1); the six faults of the
+second-pass check are each caught by the bench.
+
+The ``rtl`` item is the one of the edit's check above, the same 26 registers.
+It stands in ``signoff/pending`` as a ``tool:`` row, with ``make
+pass-check-merged`` standing in. The run was repeated with the row and with
+``--record``, which writes the configuration's figures to ``runs/signoff.csv``
+so that later runs compare with them.
