@@ -222,3 +222,54 @@ It stands in ``signoff/pending`` as a ``tool:`` row, with ``make
 pass-check-merged`` standing in. The run was repeated with the row and with
 ``--record``, which writes the configuration's figures to ``runs/signoff.csv``
 so that later runs compare with them.
+
+Leakage at TT before and after the ECO (``make pass-check-power``, the
+workload activity of R15's sign-off of the closed database, 09:03 to 09:08
+UTC)::
+
+    database build/alcor_smp/7_eco.odb            database build/alcor_smp/8_pass_final.odb
+    leakage          one (uW)         8 (uW)      leakage          one (uW)         8 (uW)
+    RVT                  3.20          25.62      RVT                  3.20          25.62
+    LVT                100.06         800.47      LVT                101.01         808.09
+    SLVT               131.25        1049.99      SLVT               132.48        1059.83
+    macros            1289.00       10312.00      macros            1289.00       10312.00
+    total             1523.51       12188.08      total             1525.69       12205.53
+
+Release 1.0.1's RTL comparison with the same tool
+-------------------------------------------------
+
+To see whether the ``rtl`` item follows the ECO or the configuration,
+``signoff run signoff/alcor_smp_eco.toml --only rtl`` ran on R15's
+leakage-recovery ECO database, the ECO's start, against the frozen RTL with
+the same sign-off version (1.6d, 08:56 to 09:04 UTC, its own ``--out``)::
+
+    PASS  rtl          7 of 7 items passed, 440 s
+            note: not a full proof: 150 of 44053 compare points rest on 20000 random cycles (g_lane[0].u_lane.e1_product[10], ... and 147 more)
+
+The same cells of ``u_scan.u_weight`` and ``u_cand_unit`` pass there; only the
+second-pass check's configuration, with its patched RTL, leaves the merged
+registers unpaired.
+
+Sign-off with the pending row and ``--record``
+----------------------------------------------
+
+The same command with ``-j 10 --record`` and the ``tool:`` row in
+``signoff/pending`` (09:01 to 09:24 UTC) wrote the configuration's 17 figures
+to ``runs/signoff.csv`` (committed with this record) and gave the same
+figures as the first run::
+
+    OPEN  rtl          5 of 6 items passed, 1086 s
+            fail registers: 26 of 14554 registers' next states differ from the RTL: u_scan.u_weight.part_q[142], ... and 21 more [open: tool: ...]
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN alcor_smp_pass (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, record
+
+What is open
+------------
+
+* The ``rtl`` item of the second-pass check's configuration (``tool:`` row,
+  ``make pass-check-merged`` standing in), so the ECO database is SIGNOFF
+  OPEN and not SIGNOFF PASS.
+* The release ``make signoff`` of all three databases from a clean checkout
+  for release 1.1 has not run; it can resume from this clone's build, where
+  every stage of the three databases is up to date.

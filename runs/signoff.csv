@@ -33,3 +33,20 @@ alcor_smp_eco,setup_slack_ns,0.003228
 alcor_smp_eco,synth_cells,100441
 alcor_smp_eco,timed_endpoints,58120
 alcor_smp_eco,wire_length_um,637341
+alcor_smp_pass,bench_lanes,16
+alcor_smp_pass,bench_row_cycles,16935
+alcor_smp_pass,bench_row_cycles_typical,33242
+alcor_smp_pass,cell_area_um2,14858.4
+alcor_smp_pass,core_area_um2,30024.9
+alcor_smp_pass,die_area_um2,31571.5
+alcor_smp_pass,excepted_endpoints,168
+alcor_smp_pass,exceptions,14
+alcor_smp_pass,hold_slack_ns,0.007023
+alcor_smp_pass,max_delays_ns,1
+alcor_smp_pass,period_ns,1
+alcor_smp_pass,power_mw,82.9457
+alcor_smp_pass,row_cycles_at_16_lanes,16935
+alcor_smp_pass,setup_slack_ns,0.004989
+alcor_smp_pass,synth_cells,101081
+alcor_smp_pass,timed_endpoints,58556
+alcor_smp_pass,wire_length_um,648432

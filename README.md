@@ -98,15 +98,17 @@ adds 14 hold cells and takes 2 delay buffers out (its route 0 violations, 53 min
 | Slew and capacitance | worst slew 287.7 ps at SS (`place4846/A`, at most 288 with the 10 % margin), 279.3 at FF; worst capacitance 13.85 fF at FF; clock-pin slew 42.9 ps at TT (at most 60) | R17 sign-off `electrical`, `clocks` |
 | Vt mix | RVT 31.7 %, LVT 62.4 %, SLVT 5.8 % of 105,076 cells (`make pass-check-vt` passes) | R17 |
 | IR drop, power | VDD 1.51 %, VSS 1.31 %; 82.95 mW at TT on the workload | R17 sign-off `ir`, `power` |
+| Leakage at TT | cells 234.5 uW an instance before the ECO, 236.7 after (+0.9 %); 1.524 and 1.526 mW with the macros' Liberty leakage (12.19 and 12.21 mW for eight) | R17 `make pass-check-power` |
 | Function | bench 12 of 12, gate-level 24 of 24 (synthesised and final netlists), equivalence with the synthesised patched netlist proved for all 14,089 registers, faults 6 of 6 caught, mutants 28 of 30, coverage 100 % of lines, 99.4 % of branches; scan shift of all 16 chains passes (`make pass-check-scan-shift`) | R17 sign-off; R17 |
 
-The sign-off of `8_pass_final` (`signoff/alcor_smp_pass.toml`, R17) passes every check but two: `record`, since
-`runs/signoff.csv` held no row for the configuration until this run wrote them, and `rtl`, which reports 25 bits
-of `u_scan.u_weight.part_q` as differing and `u_cand_unit.b_left[1]` as unmatched. Those are cells of the start
-that the ECO does not touch, in modules the patch does not change, and each reads a register that synthesis merged
-into a twin with the same next state; the same cells passed the comparison in release 1.0.1's sign-off. The item
-stands in `signoff/pending` as a `tool:` row, and `make pass-check-merged` (`eco/pass_check/merged_check.py`)
-stands in for it: it compares those registers' next state in the final netlist with the RTL's, the merged
+The sign-off of `8_pass_final` (`signoff/alcor_smp_pass.toml`, R17) gives SIGNOFF OPEN: 28 checks pass (frozen,
+goals, faults, gatesim, equiv, slack, clocks, electrical, DRC, LVS, routing, IR among them) and one is open, `rtl`,
+which reports 25 bits of `u_scan.u_weight.part_q` as differing and `u_cand_unit.b_left[1]` as unmatched. Those are
+cells of the start that the ECO does not touch, in modules the patch does not change, and each reads a register
+that synthesis merged into a twin with the same next state; the same cells pass the comparison against the frozen
+RTL with the same sign-off version (R17, `--only rtl` on the ECO's start). The item stands in `signoff/pending` as a
+`tool:` row, and `make pass-check-merged` (`eco/pass_check/merged_check.py`) stands in for it: it compares those
+registers' next state in the final netlist with the RTL's, the merged
 registers read as their twins, and fails on a wrong twin. The release `make signoff` of all three databases from a
 clean checkout has not been run for release 1.1, and neither have the sign-off runs of R15's rebuilt release 1.0.1
 databases; release 1.0.1 stays the signed-off release.
