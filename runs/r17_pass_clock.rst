@@ -264,6 +264,19 @@ figures as the first run::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN alcor_smp_pass (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, record
 
+Release 1.0.1's databases in this build
+---------------------------------------
+
+The sign-off runs of R15's rebuild of release 1.0.1's two databases, never run
+before, ran side by side at 7 jobs each once the ECO's sign-off had ended
+(09:24 to 09:47 UTC), comparing with ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS alcor_smp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       25 of 25 items passed, 510 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS alcor_smp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 What is open
 ------------
 

@@ -109,9 +109,10 @@ that synthesis merged into a twin with the same next state; the same cells pass 
 RTL with the same sign-off version (R17, `--only rtl` on the ECO's start). The item stands in `signoff/pending` as a
 `tool:` row, and `make pass-check-merged` (`eco/pass_check/merged_check.py`) stands in for it: it compares those
 registers' next state in the final netlist with the RTL's, the merged
-registers read as their twins, and fails on a wrong twin. The release `make signoff` of all three databases from a
-clean checkout has not been run for release 1.1, and neither have the sign-off runs of R15's rebuilt release 1.0.1
-databases; release 1.0.1 stays the signed-off release.
+registers read as their twins, and fails on a wrong twin. R15's rebuild of release 1.0.1's two databases, the ECO's start, gives
+SIGNOFF PASS for both configurations with the same sign-off version (R17: `signoff/alcor_smp.toml` 28 passed,
+`signoff/alcor_smp_eco.toml` 29 passed, frozen 25 of 25, record 19 of 19 in each). The release `make signoff` of all
+three databases from a clean checkout has not been run for release 1.1; release 1.0.1 stays the signed-off release.
 
 Known weaknesses:
 
