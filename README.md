@@ -111,7 +111,7 @@ RTL with the same sign-off version (R17, `--only rtl` on the ECO's start). The i
 registers' next state in the final netlist with the RTL's, the merged
 registers read as their twins, and fails on a wrong twin. R15's rebuild of release 1.0.1's two databases, the ECO's start, gives
 SIGNOFF PASS for both configurations with the same sign-off version (R17: `signoff/alcor_smp.toml` 28 passed,
-`signoff/alcor_smp_eco.toml` 29 passed, frozen 25 of 25, record 19 of 19 in each). The release `make signoff` of all
+`signoff/alcor_smp_eco.toml` 29 passed with frozen 25 of 25; record 19 of 19 in each). The release `make signoff` of all
 three databases from a clean checkout has not been run for release 1.1; release 1.0.1 stays the signed-off release.
 
 Known weaknesses:
