@@ -14,10 +14,12 @@ Where it ran
 The clone was brought to branch ``pass-clock`` (commit 41a61dc for the edit
 and the routes). The patched RTL is that of R16, so synthesis and the netlist
 comparison were not run again; make ran the edit (``8_1``), the route, the
-extraction, the hold ECO and its route. The own checks written later in the
-session (``merged_check.py``, ``net_changes.py`` and their make targets,
-commits 48846f8 and after) were run from the working tree of ``/work/main``
-on the clone's files; they do not feed any stage.
+extraction, the hold ECO and its route. The files written after 41a61dc
+(``merged_check.py``, ``net_changes.py``, their make targets, the goal on
+nets rerouted and the pending row, commits 48846f8 to 5d0a0f9) were copied
+into the clone before the views, the own checks and the sign-off runs; they
+feed no stage of the ECO. The first of these probes ran ``merged_check.py``
+on R16's final netlist.
 
 Cause of R16's ``PASS_ERR``
 ---------------------------
