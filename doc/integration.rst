@@ -57,24 +57,27 @@ database. The block has no spare cells, so the change adds standard cells in
 the rows and wires on every layer: it is not a metal-only change, and the
 chip's base layers change with it. It keeps the outline, the pins and their
 order, the grid and every cell of the start in its place and size (frozen
-check of its sign-off configuration). Release 1.1 is not released yet, and
-the hand-off views remain those of release 1.0.1; its records are
-``runs/r15_pass_check.rst``, ``runs/r16_pass_route.rst`` and
-``runs/r17_pass_clock.rst``. The database that it will hand off is
-``8_pass_final``: the ECO routed in detail, then a hold ECO on its extracted
-routes (hold cells and fewer delay buffers in the new clock branches) with
-its own incremental route. Its views are written one corner a session, as
-release 1.0.1's are. In run R17 it adds 830 cells, removes the tie cell of
-result bit 31, moves and resizes no cell of the start, and meets setup
-(+4.99 ps at SS) and hold (+7.02 ps at FF, +26.7 ps at SS) in both modes, with
-the new registers' clock pins at most 42.9 ps of slew at TT and the
-port-register skew 30.0 ps at SS (at most 50). Its sign-off is open on one item
-that the sign-off tool does not judge for this configuration (the RTL
-comparison of registers that read two registers merged by synthesis, listed
-with its stand-in in ``signoff/pending``); everything else passes.
+check of its sign-off configuration). Release 1.1 is released at commit
+d1307c6, and its hand-off views are those of ``8_pass_final`` (``make
+pass-check-views``): the ECO routed in detail, then a hold ECO on its
+extracted routes (hold cells and fewer delay buffers in the new clock
+branches) with its own incremental route. Its records are
+``runs/r15_pass_check.rst`` to ``runs/r18_release_11.rst``. It adds 830
+cells, removes the tie cell of result bit 31, moves and resizes no cell of
+the start, and meets setup (+4.99 ps at SS) and hold (+7.02 ps at FF, +26.7 ps
+at SS) in both modes, with the new registers' clock pins at most 42.9 ps of
+slew at TT and the port-register skew 30.0 ps at SS (at most 50).
 
-The worst slacks of both databases, over registers and ports, are listed
-below in ps. No endpoint of either database fails.
+Release 1.1 is not signed off. Its sign-off run in R18 is SIGNOFF OPEN on one
+item that the sign-off tool does not judge for this configuration: the RTL
+comparison of registers that read two registers merged by synthesis, listed
+with its stand-in in ``signoff/pending``. Every other check passes, the
+equivalence with the synthesised patched netlist and the gate-level
+simulation among them. Release 1.0.1 (commit aca9795) is the last signed-off
+release, and its databases give SIGNOFF PASS again in R18.
+
+The worst slacks of the databases, over registers and ports, are listed
+below in ps. No endpoint of any of them fails.
 
 ==========================  ==========  ==========  ==========
 Figure                      SS          TT          FF
@@ -87,11 +90,17 @@ func setup, R14 ECO         +3.1        +172.5      +264.0
 func hold, R14 ECO          +26.2       +15.0       +7.0
 shift setup, R14 ECO        +511.1      +673.6      +762.2
 shift hold, R14 ECO         +26.2       +15.0       +7.0
+func setup, R18 pass ECO    +4.99       +173.9      +264.4
+func hold, R18 pass ECO     +26.7       +15.3       +7.02
+shift setup, R18 pass ECO   +512.5      +674.6      +762.9
+shift hold, R18 pass ECO    +26.7       +15.3       +7.02
 ==========================  ==========  ==========  ==========
 
 The worst slew of the R14 ECO database is 286.6 ps at SS and 287.9 ps at FF,
 at least 10 % inside the 320 ps limit, and its worst capacitance is 13.6 fF
-against 23.04 fF (R14 ECO sign-off).
+against 23.04 fF (R14 ECO sign-off). Those of release 1.1's database (R18
+pass ECO, the sign-off run of ``8_pass_final``) are 287.7 ps at SS, 279.3 ps
+at FF and 13.85 fF.
 
 In the R13 sign-off the worst functional setup path runs from ``lg_valid``
 into ``u_ingress.beat_count[13]``, the worst hold path at FF from
@@ -421,22 +430,26 @@ netlist. In functional use both ``scan_en`` and ``scan_mode`` are tied to 0.
 Hand-off views
 ==============
 
-The Makefile builds the views below from the leakage-recovery ECO database of
-R13 (``build/r13/7_eco.*``). They are not committed, and they are the
-released views.
+The Makefile builds the views below from release 1.1's database,
+``build/alcor_smp/8_pass_final.*`` (``make pass-check-views``). They are not
+committed, and they are the released views. Release 1.0.1's views are built
+the same way from its leakage-recovery ECO database (``make eco-views``,
+``7_eco.*``).
 
 ===========  ================================================================
 View         Content
 ===========  ================================================================
-GDS          the layout of the block (``7_eco.gds``)
+GDS          the layout of the block (``8_pass_final.gds``)
 LEF          the abstract with pins, the M1 to M9 obstruction and the M9
-             supply straps (``7_eco.lef``)
+             supply straps (``8_pass_final.lef``)
 Liberty      one timing model at each of SS (0.63 V, 100 C), TT (0.70 V,
-             25 C) and FF (0.77 V, 0 C) (``7_eco_ss.lib`` and so on)
+             25 C) and FF (0.77 V, 0 C) (``8_pass_final_ss.lib`` and so on)
 netlist      the final Verilog netlist, with the macros as black boxes
-             (``7_eco.v``)
+             (``8_pass_final.v``)
 SPEF         the extracted parasitics at each of SS, TT and FF
+             (``8_pass_final_ss.spef`` and so on)
 SDC          the constraints of the ``func`` and ``shift`` modes
+             (``8_pass_final_func.sdc``, ``8_pass_final_shift.sdc``)
 ===========  ================================================================
 
 Each Liberty view is written in a session that loads its corner alone,
@@ -446,7 +459,8 @@ extraction rules, so the three SPEF files carry the same RC. The macros have
 typical-only timing views, which every corner reads with a 10 % derate, so
 paths through a macro are estimates at SS and FF. The same views serve all
 eight instances, and the timing reports at each corner and the Vt-share
-report of the ECO database are handed over with them.
+report of the database are handed over with them (``make
+pass-check-timing``, ``make pass-check-vt``).
 
 Not checked
 ===========

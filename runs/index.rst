@@ -51,6 +51,7 @@ R16   df96399  pass hold     +3.7    0        +7.0 (FF)   n/a          0       8
 R17   41a61dc  pass ECO grt  +5.8    n/a      -44.4       n/a          n/a     818 cells added
 R17   41a61dc  pass route    +3.7    n/a      -3.1        n/a          0       six passes, 65 min
 R17   41a61dc  pass hold     +4.99   0        +7.02 (FF)  n/a          0       830 cells added
+R18   d1307c6  sign-off      +4.99   0        +7.02 (FF)  n/a          0       PASS, PASS, OPEN
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -68,7 +69,10 @@ database (both corners, extracted), and its hold row the ECO's timing reports of
 (func setup at SS, hold at FF); the RTL column gives the patched RTL's base commit, as the patches did not change.
 R17, the same ECO with its new clock gates on a gate of their clock's root and its own leaf buffers, routed and
 hold-repaired again and signed off (one ``tool:`` item open), is in ``r17_pass_clock.rst``; its rows are read as
-R16's, and its RTL column gives the commit of the ECO's scripts. Slack at the clock tree and global
+R16's, and its RTL column gives the commit of the ECO's scripts.
+R18, release 1.1's ``make signoff`` of the three databases in the same build, is in
+``r18_release_11.rst``; its row gives the sign-off run of the second-pass check ECO database and the
+verdicts of the three runs (closed, leakage-recovery ECO, second-pass check ECO, one ``tool:`` item open). Slack at the clock tree and global
 route of R08 and R09 is the worst of all path groups with propagated clocks.
 The R08 clock-tree figure is a reset path that only the flow times (the
 test-mode bypass); its core clock group had -19.7 ps.

@@ -6,113 +6,110 @@ bins held in eight register-file macros, finds the top-k/top-p boundary, collect
 and accepts or resamples the draft tokens with a seeded xoshiro128+ generator. It runs at 1.0 GHz at the SS corner
 (0.63 V, 100 C) with an APB control port on its own 100 MHz clock. Eight instances go on the chip.
 
-![Routed layout, R14 (M4 to M7 and the supply straps)](runs/layout_routed_r14.png)
+![Routed layout of release 1.1's database, R17](runs/layout_routed_r17.png)
 
-**Release 1.0.1 (commit aca9795): signed off.** One `make signoff` of that commit from a clean checkout with an
-empty build folder (run R14, 2 h 49 min, `runs/r14_release_101.rst`) gives SIGNOFF PASS for `signoff/alcor_smp.toml`
-on the closed, routed database and for `signoff/alcor_smp_eco.toml` on the leakage-recovery ECO database, with the
-record check comparing against `runs/signoff.csv` and every own check passing. Hold at FF is +7.0 ps in both modes
-and both databases, the worst slew at SS after the ECO 286.6 ps, and the Vt mix is met (RVT 32.0 %, SLVT 5.8 %).
-The hand-off views are those of the ECO database, built by make (`make eco-views`) and not committed. Release 1.0
-(commit 6174ec8, run R13) is superseded. The table gives every target of the Alcor-SMP requirements against its measured figure, with
-the run and commit behind it.
+**Release 1.1 (commit d1307c6): released, not signed off.** It adds the second-pass check (`PASS_ERR`, result bit
+31) as an all-layer ECO on release 1.0.1's leakage-recovery ECO database, and hands off that ECO's database,
+`8_pass_final`. Its release `make signoff` (run R18, `runs/r18_release_11.rst`) gives SIGNOFF PASS for
+`signoff/alcor_smp.toml` and `signoff/alcor_smp_eco.toml` on release 1.0.1's two databases and SIGNOFF OPEN for
+`signoff/alcor_smp_pass.toml` on `8_pass_final`: 30 checks pass, the record check among them, and one, `rtl`, is
+open as a `tool:` row in `signoff/pending`, with `make pass-check-merged` standing in. Every own check passes.
+Only SIGNOFF PASS is signed off, so release 1.0.1 (commit aca9795, run R14) stays the last signed-off release. R18
+resumed from the build of runs R15 and R17, where every stage was up to date; a build of release 1.1 from a clean
+checkout with an empty build folder has not run. The hand-off views are those of `8_pass_final`, built by make
+(`make pass-check-views`) and not committed. The table gives every target of the Alcor-SMP requirements against
+its measured figure, with the run and commit behind it.
 
 ## Targets and figures
 
-Each figure names the run behind it: R14 is release 1.0.1's `make signoff` of commit aca9795
-(`runs/r14_release_101.rst`), "R14 sign-off" and "R14 ECO sign-off" its sign-off runs of the closed and the ECO
-database, and "R14 ECO" its leakage-recovery ECO; R13 is the routed run of `runs/r13_route.rst` (RTL ca19736, flow scripts of
-commit 2074f8b), "R13 sign-off" its whole sign-off run, "R13 ECO" the leakage-recovery ECO on it and "R13 ECO sign-off" the whole sign-off run of the ECO database; "bench" is the
-testbench's run of that name under `signoff run --only bench`, and "CI" is the test suite of the commit that
-carries this table.
+Each figure names the run behind it. R18 is release 1.1's `make signoff` of commit d1307c6
+(`runs/r18_release_11.rst`): "R18 pass sign-off" is its sign-off run of the second-pass check ECO database
+`8_pass_final` (the database of R17, `runs/r17_pass_clock.rst`), and "R18 own checks" are the project's own checks
+of that make. R14 is release 1.0.1's `make signoff` of commit aca9795 (`runs/r14_release_101.rst`), "R14 sign-off"
+and "R14 ECO sign-off" its sign-off runs of the closed and the leakage-recovery ECO database, and "R14 ECO" its
+leakage-recovery ECO; R13 is the routed run of `runs/r13_route.rst` (RTL ca19736). "CI" is the test suite of the
+commit that carries this table. Where a row gives two releases, release 1.1's figure comes first.
 
 | Target (Alcor-SMP requirements) | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | closed database, sign-off: func setup +3.1 ps at SS, +172.5 at TT, +264.0 at FF; hold +21.5, +15.0 and +7.0 ps; shift setup +624.1 / +735.9 / +796.4 ps, hold as func. ECO database, sign-off: func setup +3.1 / +172.5 / +264.0 ps, hold +26.2 / +15.0 / +7.0 ps; shift setup +511.1 / +673.6 / +762.2 ps, hold as func | R14 sign-off; R14 ECO sign-off |
-| Hold margin for the chip (integration notes) | at least 6.0 ps at FF, both modes, both databases | +6.98 ps closed, +6.99 ps ECO database, in `func` and `shift`; the route ECO repairs hold to 7 ps (specification, Timing margins) | R14 sign-off; R14 ECO sign-off |
-| Slew and capacitance | at most 320 ps and 23.04 fF; 10 % inside after the leakage ECO (288 ps) | ECO database: worst slew 286.6 ps at SS, 287.9 ps at FF (`_159659_/A1`, a pin no swap touches); worst capacitance 11.8 fF at SS; closed database 286.8 ps at SS | R14 ECO sign-off; R14 sign-off |
-| Placed cells | about 50,000 planned; the locked limit plans 100,000 at synthesis and its size check allows 1.5 times that | 100,441 synthesised (95,162 logic cells, sign-off `size` passes); 104,255 placed, taps and fill aside, 62 hold buffers and 13 slew buffers of them from the timing ECO | R14 sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1.0 GHz | release 1.1: func setup +4.99 ps at SS, +173.9 at TT, +264.4 at FF; hold +26.7, +15.3 and +7.02 ps; shift setup +512.5 / +674.6 / +762.9 ps, hold as func. Release 1.0.1, ECO database: func setup +3.1 / +172.5 / +264.0 ps, hold +26.2 / +15.0 / +7.0 ps; closed database setup as the ECO database, hold +21.5 / +15.0 / +7.0 ps | R18 pass sign-off; R14 sign-off, R14 ECO sign-off |
+| Hold margin for the chip (integration notes) | at least 6.0 ps at FF, both modes | release 1.1: +7.02 ps in `func` and `shift`; release 1.0.1: +6.98 ps closed, +6.99 ps ECO database; the route ECO and the second-pass check's hold ECO repair hold to 7 ps (specification, Timing margins) | R18 pass sign-off; R14 sign-off, R14 ECO sign-off |
+| Slew and capacitance | at most 320 ps and 23.04 fF; 10 % inside after the leakage ECO (288 ps) | release 1.1: worst slew 287.7 ps at SS (`place4846/A`), 279.3 ps at FF, worst capacitance 13.85 fF at FF. Release 1.0.1, ECO database: 286.6 ps at SS, 287.9 ps at FF, 11.8 fF at SS | R18 pass sign-off; R14 ECO sign-off |
+| Placed cells | about 50,000 planned; the locked limit plans 100,000 at synthesis and its size check allows 1.5 times that | release 1.1: 101,081 synthesised from the patched RTL (95,811 logic cells, `size` passes); 105,076 placed, taps and fill aside, of which the ECO added 830 (0.80 % of the 104,247 it started from; at most 1,042) and removed 1. Release 1.0.1: 100,441 synthesised, 104,255 placed in R14 | R18 pass sign-off; R14 sign-off |
+| Second-pass check ECO of release 1.1 (Sign-off; specification, Second-pass check ECO) | cells added under 1 % of the block; the frozen logic, placement, clock tree, ports, pins, pin order and outline kept | cells added 830, removed 1, resized 0, moved 0, nets rerouted 1,781 (at most 2,600); `frozen` 8 of 8 | R18 pass sign-off |
 | Sizing parameter `LANES` | 8 to 16 | 16; at 8 lanes the bench passes all twelve runs, and a conflict-free row takes 33,311 cycles (16,655 scaled to 16 lanes); 8 lanes was synthesised only in R01 (95,597 cells) | `make bench-lanes8`, commit 9cbcbd1; R01 |
-| Macros | ten SRAM macros | eight fakeregfile_128x64 banks, two fakeram7_256x34 candidate RAMs; sign-off `macros` passes | R14 sign-off |
-| Conflict-free 131,072-token row, first beat to token | at most 24,000 cycles at 16 lanes | 16,935 cycles (goal passes) | R14 sign-off |
-| Ordinary row (sigma 2) | no limit | 33,242 cycles | R14 sign-off |
+| Macros | ten SRAM macros | eight fakeregfile_128x64 banks, two fakeram7_256x34 candidate RAMs; sign-off `macros` passes | R18 pass sign-off |
+| Conflict-free 131,072-token row, first beat to token | at most 24,000 cycles at 16 lanes | 16,935 cycles (goal passes) | R18 pass sign-off |
+| Ordinary row (sigma 2) | no limit | 33,242 cycles | R18 pass sign-off |
 | Scaled beat east after acceptance | at most 5 cycles | exactly 5 on all 37,005 pass-1 beats of eleven runs (`make east-latency`) | CI |
-| Clock uncertainty | 30 ps setup, 10 ps hold | in the SDC; sign-off `sdc` passes | R14 sign-off |
-| Port budgets | lg 400, desc 450, sl 450, res 500 ps; APB 4.5 ns | in the SDC through `at_mean_arrival`; sign-off `sdc` passes | R14 sign-off |
-| Modes | functional and scan shift | both timed at SS, TT and FF; `constrained` and `exceptions` pass | R14 sign-off |
-| Full scan | 16 chains, with clock gating | 16 chains of 873 or 874 flops, chain 0 from `apb_pclk` into `clk` through a lock-up latch; 54 clock gates on `scan_en`; the shift simulation of the final netlist passes all 16 chains (`make scan-shift`) | R13; R14 (scan shift passes) |
-| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | `clk` insertion 387.0 ps, skew 48.9 ps (own clock report on the final database, placement estimate of the clock wires); sign-off: port-register skew 29.4 / 24.2 / 22.0 ps at SS / TT / FF (at most 50), clock-pin slew 40.2 ps at TT (at most 60); `apb_pclk` 160.0 and 7.3 ps; R14's own clock report passes and its figures were not extracted | R13 `make clock-report`; port skew and clock slew R14 sign-off |
-| Outline | 1.5:1, 54 % starting utilisation; die at most 31,600 um2 (locked goal) | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um = 31,572 um2 (goal passes), 53.3 % at the floorplan; routed: cell area 14,734 um2 and macros 2,997 um2 in a core of 30,025 um2, utilisation 59.6 % (sign-off `placement`) | R14 sign-off, R12 floorplan |
+| Clock uncertainty | 30 ps setup, 10 ps hold | in the SDC; sign-off `sdc` passes | R18 pass sign-off |
+| Port budgets | lg 400, desc 450, sl 450, res 500 ps; APB 4.5 ns | in the SDC through `at_mean_arrival`; sign-off `sdc` passes | R18 pass sign-off |
+| Modes | functional and scan shift | both timed at SS, TT and FF; `constrained` and `exceptions` pass | R18 pass sign-off |
+| Full scan | 16 chains, with clock gating | release 1.1: 16 chains of 880 or 881 flops with the ECO's 107 new registers stitched in, chain 0 from `apb_pclk` into `clk` through a lock-up latch; the shift simulation of the final netlist passes all 16 chains (`make pass-check-scan-shift`). Release 1.0.1: 873 or 874 flops a chain, 54 clock gates on `scan_en` | R18 own checks; R13, R14 |
+| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | release 1.1: mean `clk` arrival 315.4 ps at SS, port-register skew 30.0 / 24.6 / 22.2 ps at SS / TT / FF (at most 50), clock-pin slew 42.9 ps at TT (at most 60). Release 1.0.1: `clk` insertion 387.0 ps, skew 48.9 ps (own clock report, placement estimate of the clock wires); `apb_pclk` 160.0 and 7.3 ps | R18 pass sign-off; R13 `make clock-report` |
+| Outline | 1.5:1, 54 % starting utilisation; die at most 31,600 um2 (locked goal) | core 212.22 x 141.48 um (1.500), die 216.54 x 145.80 um = 31,572 um2 (goal passes), 53.3 % at the floorplan; routed, release 1.1: cell area 14,858 um2 and macros 2,997 um2 in a core of 30,025 um2, utilisation 60.0 % | R18 pass sign-off, R12 floorplan |
 | Edges | lg_, desc_ west; sl_, res_ east; apb_, scan_ north | floorplan check passes | CI |
-| Layers | signals M1 to M7, power on M8 and M9 | sign-off `routing`: 0 violations, opens and shorts on 105,016 nets, none above M7; detailed route converged in seven passes (55 min at the pinned eight threads), timing ECO with its incremental route 34 min | R14 sign-off |
-| Static IR drop | 3 % per rail | VDD 1.51 % (10.6 mV), VSS 1.31 % (9.18 mV), both at bank 6, at TT on the workload power | R14 sign-off |
-| Power (no limit) | estimate | 82.5 mW at TT on the workload run (macros by their stated powers), 82.1 mW after the ECO; cell leakage at TT 274.0 uW an instance before the ECO, 234.6 uW after (2,192 and 1,876 uW for eight), 1.563 and 1.524 mW with the macros' Liberty leakage (12.50 and 12.19 mW for eight) | R14 sign-off; R14 ECO (`make eco-power`, `runs/r14_eco_power.txt`) |
+| Layers | signals M1 to M7, power on M8 and M9 | sign-off `routing`: 0 violations, opens and shorts on 105,837 nets, none above M7. Release 1.1's two incremental routes took 65 and 53 min at 12 threads (R17); release 1.0.1's detailed route 55 min at 8 threads (R14) | R18 pass sign-off; R17, R14 |
+| Static IR drop | 3 % per rail | VDD 1.51 % (10.6 mV), VSS 1.31 % (9.17 mV), both at bank 6, at TT on the workload power | R18 pass sign-off |
+| Power (no limit) | estimate | release 1.1: 82.95 mW at TT on the workload run (macros by their stated powers); cell leakage at TT 236.7 uW an instance (1.526 mW with the macros' Liberty leakage, 12.21 mW for eight). Release 1.0.1: 82.5 mW before and 82.1 mW after the leakage ECO; cell leakage 274.0 uW before and 234.6 uW after | R18 pass sign-off, R18 own checks (`make pass-check-power`); R14, R14 ECO |
 | Vt mix before recovery | SLVT at most 28 % of cells | SLVT 7.1 %, LVT 92.9 %, RVT 0 % of 104,255 cells (`make vt-share`) | R14 |
-| Vt mix after recovery | RVT at least 30 %, setup and hold met at both corners | RVT 32.0 %, LVT 62.2 %, SLVT 5.8 % (33,362 swaps, 8,588 in the steering and merge logic, 46 backed out by the ECO's checks); setup and hold met at SS, TT and FF in both modes (row 1); `make eco-vt` passes; sign-off of the ECO database: SIGNOFF PASS, with nothing added, removed, moved or rerouted | R14 ECO, R14 ECO sign-off |
-| Coverage | 90 % of lines and branches | 100 % of 1,272 lines, 99.4 % of 642 branches | R14 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; four survivors listed under Status | R14 sign-off |
-| Netlist against RTL | sign-off `equiv`, `rtl`, `gatesim` | all three pass on the routed netlist; 150 of 44,053 rtl points (lane multipliers) rest on 20,000 random cycles | R14 sign-off |
-| DRC, LVS, antennas | clean | DRC: no judged marker from the deck's 258 rules on the 66 of 330 windows it ran; LVS: 0 shorts, 0 opens; no antenna rules in the kit | R14 sign-off |
+| Vt mix after recovery | RVT at least 30 %, setup and hold met at both corners | release 1.1: RVT 31.7 %, LVT 62.4 %, SLVT 5.8 % of 105,076 cells (`make pass-check-vt` passes), setup and hold met at SS, TT and FF in both modes. Release 1.0.1: RVT 32.0 %, LVT 62.2 %, SLVT 5.8 % (33,362 swaps) | R18 own checks, R18 pass sign-off; R14 ECO |
+| Coverage | 90 % of lines and branches | release 1.1 (patched RTL and testbench): 100 % of 1,317 lines, 99.4 % of 662 branches | R18 pass sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; four survivors listed under Status; the six faults of the second-pass check each fail the bench (`faults` 6 of 6) | R18 pass sign-off |
+| Netlist against RTL | sign-off `equiv`, `rtl`, `gatesim` | release 1.1: `equiv` (against the synthesised patched netlist) and `gatesim` (24 of 24) pass; `rtl` is open, a `tool:` row in `signoff/pending` with `make pass-check-merged` standing in (it passes, R18 own checks). Release 1.0.1: all three pass | R18 pass sign-off; R14 sign-off |
+| DRC, LVS, antennas | clean | DRC: no judged marker from the deck's 258 rules on the 66 of 330 windows it ran; LVS: 0 shorts, 0 opens; no antenna rules in the kit | R18 pass sign-off |
 
 ## Status
 
-The RTL is frozen at commit ca19736. R14 (runs/r14_release_101.rst) is release 1.0.1's `make -j 3 signoff
-SIGNOFF_JOBS=8` of commit aca9795 in a clean clone with an empty build folder and an empty HOME, in one go from
-11:34 to 14:23 UTC. It runs the committed flow through the detailed route (seven passes to zero violations), the
-timing ECO on the routed database (`make route-eco`: 13 slew buffers, 62 hold buffers repairing hold to 7 ps, one
-Vt swap, with an incremental route), the leakage-recovery ECO (33,362 swaps, 46 backed out by its slew,
-capacitance and timing checks), both sign-off runs and every own check. Stage wall times are in
-`runs/r14_stage_times.txt`.
+R18 (`runs/r18_release_11.rst`) is release 1.1's `make -j 3 signoff SIGNOFF_JOBS=8` of commit d1307c6, from 10:54
+to 11:56 UTC on 2026-12-23. It ran in the clone of runs R15 to R17, whose build holds R15's rebuild of release
+1.0.1's databases (a clean clone of commit d2dda95 with an empty build folder) and R17's second-pass check ECO
+database, made by the scripts that main carries. Its stages are stamped by content, so make rebuilt none of them
+and ran the three sign-off runs and the own checks. A build of all three databases from a clean checkout takes
+about six hours and has not run for release 1.1.
 
 | Sign-off run | Configuration | Verdict |
 |---|---|---|
-| R14 closed database | `signoff/alcor_smp.toml` | SIGNOFF PASS, 28 checks passed, record check compares 19 of 19 figures with `runs/signoff.csv` |
-| R14 ECO database | `signoff/alcor_smp_eco.toml` | SIGNOFF PASS, 29 checks passed, record 19 of 19, frozen 25 of 25 (no cell added, removed or moved, no net rerouted) |
+| R18 closed database | `signoff/alcor_smp.toml` | SIGNOFF PASS, 29 checks passed (lock among them), record 19 of 19 |
+| R18 ECO database | `signoff/alcor_smp_eco.toml` | SIGNOFF PASS, 30 checks passed, record 19 of 19, frozen 25 of 25 |
+| R18 second-pass check ECO database | `signoff/alcor_smp_pass.toml` | SIGNOFF OPEN, 30 checks passed, record 19 of 19, frozen 8 of 8, goals 7 of 7, faults 6 of 6; open: `rtl` (`tool:` row) |
+| R14 closed database (release 1.0.1) | `signoff/alcor_smp.toml` | SIGNOFF PASS, 28 checks passed, record 19 of 19 |
+| R14 ECO database (release 1.0.1) | `signoff/alcor_smp_eco.toml` | SIGNOFF PASS, 29 checks passed, record 19 of 19, frozen 25 of 25 |
 
-The own checks of `make signoff` pass on the same build: clock report, scan shift, Vt share before the ECO and
-after it (`eco-vt`), ECO power, floorplan, four-state reset, crossing and east latency. The lock check is not
-applicable in a clone without the locked limits beside it; `signoff run signoff/alcor_smp_eco.toml --only lock` in
-the project's checkout passes. R13 (release 1.0) was put together from runs in several build folders; R14 replaces
-it.
+Every own check of R18 passes: clock report, scan shift, Vt share before the leakage ECO and after it, ECO
+power, floorplan, four-state reset, crossing, east latency, and the second-pass check's model, case files, Vt
+share, leakage, scan shift, merged-register stand-in and net count.
 
-Release 1.1 (the second-pass check, `PASS_ERR`) is in progress and not released. Its specification, model, RTL,
-testbench and fault patches are in `eco/pass_check/` and apply to a copy (`eco/pass_check.mk`). It is an all-layer
-ECO, not metal-only, because the block has no spare cells: new cells go into the rows and their wires onto every
-layer. The ECO (`make pass-check-eco`) runs on the leakage-recovery ECO database of run R15 (a rebuild of release
-1.0.1's databases, `runs/r15_pass_check.rst`). R16 (`runs/r16_pass_route.rst`) routed it for the first time, but
-its netlist set `PASS_ERR` in every result: two of the three new clock gates hung on the candidate unit's gated
-clock. Run R17 (`runs/r17_pass_clock.rst`, branch commits bb7181f to 41a61dc for the ECO) hangs each new gate on a
-gate of the same clock root, gives the new registers leaf buffers of at most 24 um of spread under a trunk, and
-routes it again: the edit adds 818 cells (663 of logic, 71 read buffers, 18 clock buffers and 4 delay buffers, 32
-scan buffers, 7 scan-enable buffers, 23 repair buffers), removes the tie cell of result bit 31, moves and resizes
-no cell of the start, and stitches the 107 new registers into the 16 chains (880 or 881 flops each); the detailed
-route ends with 0 violations after six passes (65 min at 12 threads), and the hold ECO on the extracted routes
-adds 14 hold cells and takes 2 delay buffers out (its route 0 violations, 53 min).
+The open item of release 1.1 is sign-off's RTL comparison of the second-pass check's configuration. It reports
+25 bits of `u_scan.u_weight.part_q` as differing and `u_cand_unit.b_left[1]` as unmatched. Those are cells of the
+start that the ECO does not touch, in modules the patch does not change, and each reads a register that
+synthesis merged into a twin with the same next state (`eo_q[22]` into `eo_q[21]`, `a_at_before[5]` into
+`a_at[0]`). The same cells pass the comparison against the frozen RTL with the same sign-off version (R17, `--only
+rtl` on the ECO's start), and the comparison repeated in R18 gave the same result. The item stands in
+`signoff/pending` as a `tool:` row, and `make pass-check-merged` (`eco/pass_check/merged_check.py`) stands in: it
+compares those registers' next state in the final netlist with the RTL's, the merged registers read as their
+twins, and fails on a wrong twin. The equivalence check against the synthesised patched netlist and the
+gate-level simulation of the final netlist both pass.
 
-| R17 figure of `8_pass_final` | Value | Source |
-|---|---|---|
-| Cells added, removed, resized, moved | 830, 1 (the tie cell), 0, 0 (bounds 1,042, 1, 0, 0) | R17 sign-off `goals`, `frozen` 8 of 8 |
-| Nets rerouted | 1,781 (bound 2,600); 829 new nets, 367 nets of the start with changed pins, 601 with changed wires alone | R17 sign-off `goals`; `make pass-check-nets` |
-| Setup | func +4.99 ps at SS, +173.9 at TT, +264.4 at FF; shift +512.5 / +674.6 / +762.9 ps (output ports included) | R17 sign-off `slack` |
-| Hold, func and shift | +26.7 ps at SS, +15.3 at TT, +7.02 at FF (at least 6.0 at FF) | R17 sign-off `slack` |
-| Slew and capacitance | worst slew 287.7 ps at SS (`place4846/A`, at most 288 with the 10 % margin), 279.3 at FF; worst capacitance 13.85 fF at FF; clock-pin slew 42.9 ps at TT (at most 60) | R17 sign-off `electrical`, `clocks` |
-| Vt mix | RVT 31.7 %, LVT 62.4 %, SLVT 5.8 % of 105,076 cells (`make pass-check-vt` passes) | R17 |
-| IR drop, power | VDD 1.51 %, VSS 1.31 %; 82.95 mW at TT on the workload | R17 sign-off `ir`, `power` |
-| Leakage at TT | cells 234.5 uW an instance before the ECO, 236.7 after (+0.9 %); 1.524 and 1.526 mW with the macros' Liberty leakage (12.19 and 12.21 mW for eight) | R17 `make pass-check-power` |
-| Function | bench 12 of 12, gate-level 24 of 24 (synthesised and final netlists), equivalence with the synthesised patched netlist proved for all 14,089 registers, faults 6 of 6 caught, mutants 28 of 30, coverage 100 % of lines, 99.4 % of branches; scan shift of all 16 chains passes (`make pass-check-scan-shift`) | R17 sign-off; R17 |
+Release 1.1's specification, model, RTL, testbench and fault patches are in `eco/pass_check/` and apply to a copy
+(`eco/pass_check.mk`). It is an all-layer ECO, not metal-only, because the block has no spare cells: new cells go
+into the rows and their wires onto every layer. The ECO (`make pass-check-eco`) runs on the leakage-recovery ECO
+database. R16 (`runs/r16_pass_route.rst`) routed it for the first time, but its netlist set `PASS_ERR` in every
+result: two of the three new clock gates hung on the candidate unit's gated clock. R17 (`runs/r17_pass_clock.rst`)
+hangs each new gate on a gate of the same clock root, gives the new registers leaf buffers of at most 24 um of
+spread under a trunk, and routes it again: the edit adds 818 cells (663 of logic, 71 read buffers, 18 clock
+buffers and 4 delay buffers, 32 scan buffers, 7 scan-enable buffers, 23 repair buffers), removes the tie cell of
+result bit 31, moves and resizes no cell of the start, and stitches the 107 new registers into the 16 chains (880
+or 881 flops each). The detailed route ends with 0 violations after six passes (65 min at 12 threads), and the
+hold ECO on the extracted routes adds 14 hold cells and takes 2 delay buffers out (its route 0 violations, 53
+min). The ECO's nets: 829 new, 367 nets of the start with changed pins, 601 with changed wires alone (`make
+pass-check-nets`).
 
-The sign-off of `8_pass_final` (`signoff/alcor_smp_pass.toml`, R17) gives SIGNOFF OPEN: 28 checks pass (frozen,
-goals, faults, gatesim, equiv, slack, clocks, electrical, DRC, LVS, routing, IR among them) and one is open, `rtl`,
-which reports 25 bits of `u_scan.u_weight.part_q` as differing and `u_cand_unit.b_left[1]` as unmatched. Those are
-cells of the start that the ECO does not touch, in modules the patch does not change, and each reads a register
-that synthesis merged into a twin with the same next state; the same cells pass the comparison against the frozen
-RTL with the same sign-off version (R17, `--only rtl` on the ECO's start). The item stands in `signoff/pending` as a
-`tool:` row, and `make pass-check-merged` (`eco/pass_check/merged_check.py`) stands in for it: it compares those
-registers' next state in the final netlist with the RTL's, the merged
-registers read as their twins, and fails on a wrong twin. R15's rebuild of release 1.0.1's two databases, the ECO's start, gives
-SIGNOFF PASS for both configurations with the same sign-off version (R17: `signoff/alcor_smp.toml` 28 passed,
-`signoff/alcor_smp_eco.toml` 29 passed with frozen 25 of 25; record 19 of 19 in each). The release `make signoff` of all
-three databases from a clean checkout has not been run for release 1.1; release 1.0.1 stays the signed-off release.
+R14 (`runs/r14_release_101.rst`) is release 1.0.1's `make -j 3 signoff SIGNOFF_JOBS=8` of commit aca9795 in a clean
+clone with an empty build folder and an empty HOME, in one go from 11:34 to 14:23 UTC on 2026-12-22 (stage times in
+`runs/r14_stage_times.txt`). The lock check was not applicable there, with no locked limits beside that clone;
+`signoff run signoff/alcor_smp_eco.toml --only lock` in the project's checkout passed. The RTL of the frozen design
+is that of commit ca19736.
 
 Known weaknesses:
 
@@ -126,12 +123,14 @@ Known weaknesses:
 - Sign-off's RTL comparison does not pair two registers that synthesis merged into twins (`eo_q[22]`,
   `a_at_before[5]`) in the second-pass check's configuration, though it did in release 1.0.1's, and fails the
   registers that read them (`tool:` row in `signoff/pending`); `make pass-check-merged` stands in, on random
-  values and not as a proof.
+  values and not as a proof. So release 1.1 is released but not signed off.
+- Release 1.1's three databases were signed off in the build in which they were made (R15, R17, R18), not
+  rebuilt from a clean checkout with an empty build folder; R15 built release 1.0.1's two databases that way.
 - The second-pass check ECO's edit and hold ECO judge clock arrivals on placement estimates and then on extracted
   routes; in R17 the branch of gate `pass_check131103` ended 9.6 ps later than the start registers' mean at SS and
   4.7 ps at FF, within half a delay buffer, which the hold ECO leaves.
-- Setup at SS is +3.1 ps in both databases; the route ECO and the leakage ECO keep it at least 0 but do not add
-  margin to it.
+- Setup at SS is +3.1 ps in release 1.0.1's databases (R14) and +4.99 ps in release 1.1's; the route ECO, the
+  leakage ECO and the second-pass check ECO keep it at least 0 but do not add margin to it.
 - Release 1.0's leakage-recovery ECO gave its guard bands to `find_timing_paths -slack_max` in seconds, which the
   command reads in ps, so they never acted and only negative slack was backed out (runs/r14_release_101.rst).
   Release 1.0.1 fixes it; release 1.0's database kept positive slack everywhere.
@@ -149,7 +148,8 @@ Known weaknesses:
   exceeds the APB synchroniser delay); the candidate unit's draft enable loaded on the inverted start (it holds the same
   value whenever it is read); the reset value of bank 2's clear flag (the full clear after every reset overwrites it).
 - In release 1.0.1 the second pass is assumed equal to the first and is not checked; a stream error that changes it
-  is defined only by the 512-entry stop and token 0 (specification, Errors). Release 1.1 adds the check.
+  is defined only by the 512-entry stop and token 0 (specification, Errors). Release 1.1 adds the check, whose
+  escapes (two beats exchanged, several tokens changed) are given in the specification.
 - STATUS lags the core by the crossing delay.
 - `LANES` = 8 is simulated (`make bench-lanes8`, all twelve runs pass) but not synthesised since R01 nor laid out.
 - After a late east beat the bench compares the following beats against the wrong entries, so only its first
