@@ -62,6 +62,21 @@ $(BUILD_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) syn/synth.tcl syn/smp_clock_g
 	$(call run,yosys -c syn/synth.tcl,1_synth)
 	@cat $(REPORTS_DIR)/synth_cells.txt
 
+# The synthesised netlist in a database without layout, for the logic checks
+# that run before the floorplan
+$(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.v $(call stamps,flow/netlist_db.tcl flow/setup.tcl)
+	$(call run,$(OPENROAD) flow/netlist_db.tcl,1_synth_db)
+
+# Sign-off's logic checks on that database, ahead of any layout
+LOGIC_CHECKS := design,bench,gatesim,equiv,rtl,structure
+LOGIC_OUT    := build/signoff/$(DESIGN)_logic
+
+.PHONY: logic-check
+
+logic-check: $(BUILD_DIR)/1_synth.odb
+	signoff run signoff/$(DESIGN).toml -D results=$(BUILD_DIR) -D final=1_synth --only $(LOGIC_CHECKS) \
+	    --out $(LOGIC_OUT) -j $(SIGNOFF_JOBS) -v
+
 # ----------------------------------------------------------------------------
 # Floorplan and power grid
 # ----------------------------------------------------------------------------
@@ -147,6 +162,4 @@ test:
 
 include flow/backend.mk
 include flow/eco.mk
-include eco/pass_check.mk
-include eco/pass_check_layout.mk
 include signoff/signoff.mk

@@ -20,6 +20,7 @@
     "rtl/smp_scan.sv",
     "rtl/smp_cand.sv",
     "rtl/smp_sampler.sv",
+    "rtl/smp_pass_check.sv",
     "rtl/smp_ctrl.sv",
     "rtl/alcor_smp.sv"
   ],

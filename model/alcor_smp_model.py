@@ -29,6 +29,7 @@ BF16_NAN       = 0x7FC0
 
 MASS_FRACTION  = 28
 MASK32         = 0xFFFFFFFF
+CRC32_POLY     = 0x04C11DB7
 
 SEED_STEP      = 0x9E3779B9
 MIX_MULTIPLY_1 = 0x85EBCA6B
@@ -43,6 +44,7 @@ CTRL_MASK      = 0x03FF0001
 RESULT_BONUS       = 1 << 28
 RESULT_DESC_ERR    = 1 << 29
 RESULT_STREAM_ERR  = 1 << 30
+RESULT_PASS_ERR    = 1 << 31
 
 
 # ----------------------------------------------------------------------------
@@ -264,6 +266,42 @@ def row_beats(logits: Sequence[int], vocab: int, pmasks: Sequence[int] | None = 
         chunk = tuple(lanes[LANES_PER_BEAT * b:LANES_PER_BEAT * (b + 1)])
         beats.append(LogitBeat(chunk, pmask, b == count - 1))
     return beats
+
+
+# ----------------------------------------------------------------------------
+# Row-pass signature
+# ----------------------------------------------------------------------------
+
+def mulx(signature: int) -> int:
+    """Signature times x modulo the CRC-32 generator polynomial."""
+    shifted = (signature << 1) & MASK32
+    return shifted ^ CRC32_POLY if signature >> 31 else shifted
+
+
+def beat_fold(codes: Sequence[int], valid: int) -> int:
+    """XOR of the valid lanes' Q8.8 codes, lane i rotated left by 2i."""
+    fold = 0
+    for i, code in enumerate(codes):
+        if (valid >> i) & 1:
+            fold ^= ((code << (2 * i)) | (code >> (32 - 2 * i))) & MASK32
+    return fold
+
+
+def valid_lanes(beat_index: int, vocab: int) -> int:
+    if beat_index >= MAX_BEATS:
+        return 0
+    tokens = min(max(vocab - LANES_PER_BEAT * beat_index, 0), LANES_PER_BEAT)
+    return (1 << tokens) - 1
+
+
+def pass_signature(beats: Sequence[LogitBeat], vocab: int, temperature: int, penalty: int) -> int:
+    signature = 0
+    for b, beat in enumerate(beats):
+        valid = valid_lanes(b, vocab)
+        codes = [scale_cached(logit, penalty if (beat.pmask >> i) & 1 else temperature)
+                 if (valid >> i) & 1 else 0 for i, logit in enumerate(beat.lanes)]
+        signature = mulx(signature) ^ beat_fold(codes, valid)
+    return signature
 
 
 # ----------------------------------------------------------------------------
@@ -510,13 +548,14 @@ def split_descriptors(beats: Iterable[tuple[int, bool]]) -> list[list[tuple[int,
 # ----------------------------------------------------------------------------
 
 def result_word(token: int, accepted: int, tag: int, bonus: bool,
-                desc_err: bool, stream_err: bool) -> int:
+                desc_err: bool, stream_err: bool, pass_err: bool = False) -> int:
     return (token & 0x1FFFF
             | (accepted & 0x7) << 17
             | (tag & 0xFF) << 20
             | (RESULT_BONUS if bonus else 0)
             | (RESULT_DESC_ERR if desc_err else 0)
-            | (RESULT_STREAM_ERR if stream_err else 0))
+            | (RESULT_STREAM_ERR if stream_err else 0)
+            | (RESULT_PASS_ERR if pass_err else 0))
 
 
 # ----------------------------------------------------------------------------
@@ -529,6 +568,8 @@ class RequestRecord:
     desc_err: bool
     cap: int
     stream_err: bool = False
+    pass_err: bool = False
+    signatures: list[tuple[int, int]] = field(default_factory=list)
     rows: list[RowContext] = field(default_factory=list)
     passes: list[list[LogitBeat]] = field(default_factory=list)
     outcome: Outcome | None = None
@@ -607,6 +648,11 @@ def evaluate_request(record: RequestRecord) -> list[ScaledBeat]:
         second = record.passes[2 * r + 1]
         if len(second) != expected or not second[-1].last:
             record.stream_err = True
+        signatures = (pass_signature(first, vocab, descriptor.temperature, descriptor.penalty),
+                      pass_signature(second, vocab, descriptor.temperature, descriptor.penalty))
+        record.signatures.append(signatures)
+        if signatures[0] != signatures[1]:
+            record.pass_err = True
         result = scan(one.bins, one.row_max, record.cap, descriptor.top_p)
         draft = descriptor.drafts[r] if r < descriptor.rows - 1 else None
         record.rows.append(pass_two(second, vocab, descriptor.temperature, descriptor.penalty,
@@ -616,7 +662,7 @@ def evaluate_request(record: RequestRecord) -> list[ScaledBeat]:
         record.outcome = sample(record.rows, descriptor.seed)
         record.result = result_word(record.outcome.token, record.outcome.accepted,
                                     descriptor.tag, record.outcome.bonus,
-                                    record.desc_err, record.stream_err)
+                                    record.desc_err, record.stream_err, record.pass_err)
     return scaled
 
 

@@ -19,6 +19,8 @@ the model until the outcome holds.
                 Outcomes: two full accepts with a bonus token and rejections at
                 rows 0, 1, 2 and 4, one of them on a draft outside the kept set.
                 A seventh request has negative temperature and penalty factors.
+                An eighth, of four rows, has one token changed in the second
+                pass of row 0 only (PASS_ERR).
   conflicts     Two requests of V = 8192 and 8100 whose beats hold 16 bins of
                 one bank, 16 equal bins, two bins of one bank, four groups of
                 four, two-bank mixes and conflict-free beats in turn. A third
@@ -36,16 +38,32 @@ the model until the outcome holds.
                 that bin decides the token.
   reject        A three-row request whose row-0 draft is rejected after a walk
                 past entry 256, row 1 about +100 and row 2 about -100, followed
-                at once by a two-row request.
+                at once by a two-row request. Then a three-row request rejected
+                at row 0 whose last row has its last token changed in the second
+                pass (PASS_ERR), followed at once by a clean two-row request.
   buffer_reuse  Two one-row requests of 512 tokens near -100 that fill the
-                candidate buffer, then a two-row request with seed 0.
+                candidate buffer, then a two-row request with seed 0. The
+                second pass of the second request has one token moved up to
+                the next value, so only the middle one of the three requests
+                held behind res_ready carries PASS_ERR.
   backpressure  Five requests of 2 to 4 rows with both accepts and rejections.
   errors        desc_last on beat 1; a five-beat descriptor; pass 1 of a row
                 ending one beat early; pass 1 of a row ending one beat late on
                 a beat of +100.0; top_p = 0xFFFF; V = 50257 with +100.0 in the
                 padding lanes; NaN, infinite and huge (2^64) factors over zeros,
                 subnormals, infinities and NaNs; a bonus row whose pass 2 ends on
-                its first beat, leaving no token kept; then a clean request.
+                its first beat, leaving no token kept. Second-pass checks: 32
+                one-row requests, each with one token changed in the second
+                pass, in every lane on the first and on the last beat; passes
+                that differ only in padding lanes, in the penalty mask under
+                equal factors, in values that saturate or round to the same
+                code, or under the zero factors of desc_last on beat 0 (no
+                PASS_ERR); a row whose passes are both one beat late (STREAM_ERR
+                alone); PASS_ERR with STREAM_ERR, with desc_last on beat 2 and
+                with a five-beat descriptor; an infinity under the zero
+                factors of desc_last on beat 0; a second pass one beat late
+                on a beat of +100.0; the partial last beat exchanged with beat
+                0, once escaping and once flagged. Then a clean request.
   apb           Four requests with top_k = 0, expected with TOPK_DEFAULT = 5.
   core_reset    Pre-reset part of two descriptors and the first 100 beats of
                 pass 1 of the first request's row 0, then three requests with
@@ -164,6 +182,69 @@ def argmax(values: Sequence[int]) -> int:
 def special_row(rng: random.Random, count: int) -> list[int]:
     return [rng.choice(SPECIAL_LOGITS) if rng.random() < 0.5
             else model.bf16_from_float(rng.gauss(0.0, 2.0)) for _ in range(count)]
+
+
+# ----------------------------------------------------------------------------
+# Second-pass changes
+# ----------------------------------------------------------------------------
+
+def changed_logit(rng: random.Random, logit: int, factor: int, nearest: bool = False,
+                  upward: bool = False) -> int:
+    """Another logit whose scaled value differs: a random one, the nearest one, or
+    the nearest one above."""
+    value = model.to_signed(model.scale(logit, factor))
+    if nearest or upward:
+        nearby = sorted(((logit + step) & 0xFFFF for step in range(-256, 257) if step),
+                        key=lambda other: (abs(model.to_signed(model.scale(other, factor)) - value),
+                                           other))
+        for other in nearby:
+            other_value = model.to_signed(model.scale(other, factor))
+            if other_value > value or (other_value != value and not upward):
+                return other
+        raise ValueError(f"no nearby logit changes {logit:#06x}")
+    while True:
+        other = model.bf16_from_float(rng.gauss(0.0, 2.0))
+        if model.to_signed(model.scale(other, factor)) != value:
+            return other
+
+
+def second_pass_beat(vocab: int, row: int, beat: int) -> int:
+    """Position in the logit stream of a beat of a row's second pass, rows well formed."""
+    return (2 * row + 1) * model.beat_count(vocab) + beat
+
+
+def replace_beat(request: model.Request, position: int, lanes: Sequence[int],
+                 pmask: int | None = None) -> model.Request:
+    beats = list(request.logit_beats)
+    old = beats[position]
+    beats[position] = model.LogitBeat(tuple(lanes), old.pmask if pmask is None else pmask, old.last)
+    return model.Request(request.descriptor_beats, beats, request.topk_default)
+
+
+def change_token(request: model.Request, descriptor: model.Descriptor, row: int, token: int,
+                 logit: int) -> model.Request:
+    """The request with one token of a row's second pass given another logit."""
+    position = second_pass_beat(descriptor.vocab, row, token // 16)
+    lanes = list(request.logit_beats[position].lanes)
+    lanes[token % 16] = logit
+    return replace_beat(request, position, lanes)
+
+
+def changed_token(rng: random.Random, request: model.Request, descriptor: model.Descriptor,
+                  row: int, token: int, nearest: bool = False,
+                  upward: bool = False) -> model.Request:
+    beat = request.logit_beats[second_pass_beat(descriptor.vocab, row, token // 16)]
+    lane = token % 16
+    factor = descriptor.penalty if (beat.pmask >> lane) & 1 else descriptor.temperature
+    return change_token(request, descriptor, row, token,
+                        changed_logit(rng, beat.lanes[lane], factor, nearest, upward))
+
+
+def check_pass_error(request: model.Request, wanted: bool) -> model.Request:
+    record = evaluate(request)
+    if record.pass_err != wanted:
+        raise AssertionError(f"tag {record.descriptor.tag:#04x}: PASS_ERR is {record.pass_err}")
+    return request
 
 
 # ----------------------------------------------------------------------------
@@ -447,6 +528,16 @@ def run_multirow(rng: random.Random) -> list[Entry]:
     logits, pmasks = draft_rows(rng, descriptor, 2.0, 0.25, 2.0)
     request = make(descriptor, logits, pmasks)
     entries.append(Entry(search_seed(request, descriptor, all_accepted, rng), "negative factors"))
+
+    # only the first of four rows differs in its second pass
+    check_rng = run_rng("multirow pass check")
+    descriptor = model.Descriptor(tag=0x17, rows=4, vocab=600, top_k=0, top_p=P_090,
+                                  temperature=TEMP_1P25, penalty=PENALTY)
+    logits, pmasks = draft_rows(check_rng, descriptor, 2.0, 0.25, 3.0)
+    request = make(descriptor, logits, pmasks)
+    request = changed_token(check_rng, request, descriptor, 0, check_rng.randrange(600))
+    request = search_seed(request, descriptor, all_accepted, check_rng)
+    entries.append(Entry(check_pass_error(request, True), "row 0 differs, PASS_ERR"))
     return entries
 
 
@@ -533,7 +624,24 @@ def run_reject(rng: random.Random) -> list[Entry]:
     follow = model.Descriptor(tag=0x41, rows=2, vocab=2000, top_k=20, top_p=P_090)
     logits, _ = draft_rows(rng, follow, 1.5, 0.0, 1.0)
     second = search_seed(make(follow, logits), follow, all_accepted, rng)
-    return [Entry(first, "walk past entry 256"), Entry(second, "follows at once")]
+    entries = [Entry(first, "walk past entry 256"), Entry(second, "follows at once")]
+
+    # the last token of the last row differs after a rejection, the next request is clean
+    check_rng = run_rng("reject pass check")
+    descriptor = model.Descriptor(tag=0x42, rows=3, vocab=1000, top_k=0, top_p=P_095)
+    rows = [gauss_row(check_rng, 1000, 0.0, 1.5) for _ in range(3)]
+    values = scaled_values(descriptor, rows[0], None)
+    order = sorted(range(1000), key=lambda t: (-values[t], t))
+    descriptor.drafts = [order[50], argmax(scaled_values(descriptor, rows[1], None))]
+    request = changed_token(check_rng, make(descriptor, rows), descriptor, 2, 999)
+    request = search_seed(request, descriptor, rejected_at(0), check_rng)
+    entries.append(Entry(check_pass_error(request, True), "last token of row 2 differs, PASS_ERR"))
+
+    follow = model.Descriptor(tag=0x43, rows=2, vocab=700, top_k=10, top_p=P_090)
+    logits, _ = draft_rows(check_rng, follow, 1.5, 0.0, 1.0)
+    request = search_seed(make(follow, logits), follow, all_accepted, check_rng)
+    entries.append(Entry(check_pass_error(request, False), "clean, follows at once"))
+    return entries
 
 
 def run_buffer_reuse(rng: random.Random) -> list[Entry]:
@@ -546,6 +654,16 @@ def run_buffer_reuse(rng: random.Random) -> list[Entry]:
     descriptor = model.Descriptor(tag=0x52, rows=2, vocab=700, top_k=0, top_p=P_090, seed=0)
     logits, _ = draft_rows(rng, descriptor, 1.0, 0.0, 1.0)
     entries.append(Entry(make(descriptor, logits), "seed 0"))
+
+    # The middle request's change moves one token up, so it still keeps 512 entries.
+    check_rng = run_rng("buffer_reuse pass check")
+    middle = entries[1].request
+    descriptor, _ = model.parse_descriptor(middle.descriptor_beats)
+    middle = changed_token(check_rng, middle, descriptor, 0, check_rng.randrange(512),
+                           upward=True)
+    if len(evaluate(middle).rows[0].entries) != 512:
+        raise AssertionError("the changed middle request no longer fills the buffer")
+    entries[1] = Entry(check_pass_error(middle, True), "512 entries, PASS_ERR")
     return entries
 
 
@@ -651,7 +769,153 @@ def run_errors(rng: random.Random) -> list[Entry]:
     descriptor = model.Descriptor(tag=0xE6, rows=2, vocab=64, top_k=4, top_p=P_090,
                                   seed=rng.getrandbits(32))
     logits, _ = draft_rows(rng, descriptor, 2.0, 0.0, 1.0)
-    entries.append(Entry(make(descriptor, logits), "clean"))
+    clean = Entry(make(descriptor, logits), "clean")
+    checks = pass_check_requests(run_rng("errors pass check")) + pass_check_limits()
+    return entries + checks + [clean]
+
+
+def pass_check_requests(rng: random.Random) -> list[Entry]:
+    entries = []
+
+    # one token changed in each lane, on the first and on the last beat
+    for lane in range(16):
+        vocab = 16 * (2 + lane % 3)
+        for last in (False, True):
+            tag = 0xA0 + 2 * lane + int(last)
+            descriptor = model.Descriptor(tag=tag, rows=1, vocab=vocab, top_k=0, top_p=P_090,
+                                          seed=rng.getrandbits(32))
+            request = make(descriptor, [gauss_row(rng, vocab, 0.0, 2.0)])
+            token = vocab - 16 + lane if last else lane
+            request = changed_token(rng, request, descriptor, 0, token, nearest=last)
+            where = "last" if last else "first"
+            entries.append(Entry(check_pass_error(request, True),
+                                 f"lane {lane} of the {where} beat differs, PASS_ERR"))
+
+    # padding lanes of the last beat differ
+    descriptor = model.Descriptor(tag=0xC4, rows=1, vocab=50, top_k=0, top_p=P_090,
+                                  seed=rng.getrandbits(32))
+    request = make(descriptor, [gauss_row(rng, 50, 0.0, 2.0)], pad=HUNDRED)
+    position = second_pass_beat(50, 0, 3)
+    lanes = list(request.logit_beats[position].lanes[:2]) + [BF16_QNAN] * 7 + [BF16_NINF] * 7
+    request = replace_beat(request, position, lanes)
+    entries.append(Entry(check_pass_error(request, False), "padding lanes differ"))
+
+    # penalty mask differs under equal factors
+    descriptor = model.Descriptor(tag=0xC5, rows=1, vocab=100, top_k=0, top_p=P_090,
+                                  temperature=TEMP_1P25, penalty=TEMP_1P25,
+                                  seed=rng.getrandbits(32))
+    request = make(descriptor, [gauss_row(rng, 100, 0.0, 2.0)],
+                   [random_pmasks(rng, 100, 0.5)])
+    for beat in range(model.beat_count(100)):
+        position = second_pass_beat(100, 0, beat)
+        old = request.logit_beats[position]
+        request = replace_beat(request, position, old.lanes, old.pmask ^ 0xFFFF)
+    entries.append(Entry(check_pass_error(request, False), "penalty mask differs, equal factors"))
+
+    # logits that saturate or round to the same code
+    same = ((0x4348, BF16_INF), (0x4700, 0x4396), (BF16_NINF, 0xC348), (BF16_QNAN, BF16_NNAN),
+            (0x3A80, 0x3B00), (0x0000, 0x8000), (0x0001, 0x3980))
+    descriptor = model.Descriptor(tag=0xC6, rows=1, vocab=64, top_k=0, top_p=P_090,
+                                  seed=rng.getrandbits(32))
+    logits = gauss_row(rng, 64, 0.0, 2.0)
+    tokens = rng.sample(range(64), len(same))
+    for token, (first, _) in zip(tokens, same):
+        logits[token] = first
+    request = make(descriptor, [logits])
+    for token, (first, second) in zip(tokens, same):
+        if model.scale(first, ONE) != model.scale(second, ONE):
+            raise AssertionError(f"{first:#06x} and {second:#06x} scale apart")
+        request = change_token(request, descriptor, 0, token, second)
+    entries.append(Entry(check_pass_error(request, False), "same codes from other logits"))
+
+    # desc_last on beat 0 leaves both factors zero, so every finite value scales to 0
+    descriptor = model.Descriptor(tag=0xC7, rows=1, vocab=40, top_k=4, top_p=P_090)
+    first = model.row_beats(gauss_row(rng, 40, 0.0, 2.0), 40)
+    second = model.row_beats(gauss_row(rng, 40, 0.0, 2.0), 40)
+    request = model.Request([(descriptor.words()[0], True)], first + second)
+    entries.append(Entry(check_pass_error(request, False), "desc_last on beat 0, passes differ"))
+
+    # both passes of row 1 one beat late, the same beats
+    descriptor = model.Descriptor(tag=0xC0, rows=2, vocab=200, top_k=8, top_p=P_090)
+    logits, _ = draft_rows(rng, descriptor, 2.0, 0.0, 1.0)
+    row = model.row_beats(logits[1], 200)
+    extra = model.LogitBeat(tuple(gauss_row(rng, 16, 0.0, 2.0)), 0, True)
+    late = row[:-1] + [model.LogitBeat(row[-1].lanes, 0, False), extra]
+    clean = model.row_beats(logits[0], 200)
+    request = model.Request(descriptor.beats(), clean + clean + late + late)
+    request = search_seed(request, descriptor, rejected_at(0), rng)
+    entries.append(Entry(check_pass_error(request, False), "both passes late, STREAM_ERR"))
+
+    # row 0 differs, both passes of row 1 one beat early
+    descriptor = model.Descriptor(tag=0xC1, rows=2, vocab=200, top_k=8, top_p=P_090)
+    logits, _ = draft_rows(rng, descriptor, 2.0, 0.0, 1.0)
+    row = model.row_beats(logits[1], 200)
+    early = row[:-2] + [model.LogitBeat(row[-2].lanes, 0, True)]
+    clean = model.row_beats(logits[0], 200)
+    request = model.Request(descriptor.beats(), clean + clean + early + early)
+    request = changed_token(rng, request, descriptor, 0, rng.randrange(200))
+    request = search_seed(request, descriptor, all_accepted, rng)
+    entries.append(Entry(check_pass_error(request, True), "PASS_ERR and STREAM_ERR"))
+
+    # desc_last on beat 2 still delivers the factors, row 1 differs
+    descriptor = model.Descriptor(tag=0xC2, rows=2, vocab=300, top_k=16, top_p=P_090,
+                                  temperature=TEMP_1P25, penalty=PENALTY,
+                                  seed=rng.getrandbits(32))
+    logits, pmasks = draft_rows(rng, descriptor, 2.0, 0.25, 1.0)
+    request = make(descriptor, logits, pmasks)
+    head = descriptor.beats()
+    request.descriptor_beats = head[:2] + [(head[2][0], True)]
+    request = changed_token(rng, request, descriptor, 1, rng.randrange(300))
+    entries.append(Entry(check_pass_error(request, True), "PASS_ERR and desc_last on beat 2"))
+
+    # five-beat descriptor, row 0 differs
+    descriptor = model.Descriptor(tag=0xC3, rows=2, vocab=150, top_k=16, top_p=P_090,
+                                  temperature=TEMP_1P25, penalty=PENALTY,
+                                  seed=rng.getrandbits(32))
+    logits, pmasks = draft_rows(rng, descriptor, 2.0, 0.25, 1.0)
+    request = make(descriptor, logits, pmasks)
+    head = descriptor.beats()
+    request.descriptor_beats = head[:3] + [(head[3][0], False), (0x0123456789ABCDEF, True)]
+    request = changed_token(rng, request, descriptor, 0, rng.randrange(150))
+    entries.append(Entry(check_pass_error(request, True), "PASS_ERR and five descriptor beats"))
+    return entries
+
+
+def pass_check_limits() -> list[Entry]:
+    entries = []
+
+    # desc_last on beat 0, an infinity in the second pass scales to 0x8000
+    descriptor = model.Descriptor(tag=0xC8, rows=1, vocab=40, top_k=4, top_p=P_090)
+    first = [ONE] * 40
+    second = list(first)
+    second[20] = BF16_INF
+    request = model.Request([(descriptor.words()[0], True)],
+                            model.row_beats(first, 40) + model.row_beats(second, 40))
+    entries.append(Entry(check_pass_error(request, True), "PASS_ERR and desc_last on beat 0"))
+
+    # second pass one beat late on a beat of +100.0, so S is multiplied by x
+    descriptor = model.Descriptor(tag=0xC9, rows=1, vocab=40, top_k=4, top_p=P_090, seed=1)
+    beats = model.row_beats([model.bf16_from_float((t - 20) / 8) for t in range(40)], 40)
+    late = beats[:-1] + [model.LogitBeat(beats[-1].lanes, 0, False),
+                         model.LogitBeat((HUNDRED,) * 16, 0, True)]
+    request = model.Request(descriptor.beats(), beats + late)
+    entries.append(Entry(check_pass_error(request, True),
+                         "second pass late, PASS_ERR and STREAM_ERR"))
+
+    # The partial last beat exchanged with beat 0. Token 12 moves into the
+    # padding, so 0xCA escapes although its folds differ and 0xCB is flagged
+    # although its folds are equal.
+    for tag, low in ((0xCA, 0x3C00), (0xCB, 0x3C40)):
+        descriptor = model.Descriptor(tag=tag, rows=1, vocab=20, top_k=0, top_p=P_090, seed=1)
+        logits = [0] * 20
+        logits[12], logits[16] = 0x4040, low
+        beats = model.row_beats(logits, 20)
+        exchanged = [model.LogitBeat(beats[1].lanes, 0, False),
+                     model.LogitBeat(beats[0].lanes, 0, True)]
+        request = model.Request(descriptor.beats(), beats + exchanged)
+        flagged = tag == 0xCB
+        entries.append(Entry(check_pass_error(request, flagged),
+                             f"partial beat exchanged, {'PASS_ERR' if flagged else 'escapes'}"))
     return entries
 
 
@@ -748,7 +1012,7 @@ def describe(name: str, records: Sequence[model.RequestRecord], notes: Sequence[
         else:
             flags = "".join(flag for flag, on in (
                 (" BONUS", record.outcome.bonus), (" DESC_ERR", record.desc_err),
-                (" STREAM_ERR", record.stream_err)) if on)
+                (" STREAM_ERR", record.stream_err), (" PASS_ERR", record.pass_err)) if on)
             verdict = (f"token {record.outcome.token:6d}  accepted {record.outcome.accepted}"
                        f"{flags}  result {record.result:08x}")
         lines.append(f"  {name:12s} tag {descriptor.tag:02x}  rows {descriptor.rows}  "

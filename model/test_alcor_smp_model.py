@@ -540,8 +540,270 @@ def test_full_row_runs_in_seconds():
 
 
 # ----------------------------------------------------------------------------
+# Second-pass signature
+# ----------------------------------------------------------------------------
+
+def bf16_value(value: float) -> int:
+    return model.bf16_from_float(value)
+
+
+def gf2_multiply(a: int, b: int) -> int:
+    product = 0
+    for _ in range(32):
+        if b & 1:
+            product ^= a
+        b >>= 1
+        a = model.mulx(a)
+    return product
+
+
+def x_power(exponent: int) -> int:
+    result, base = 1, 2
+    while exponent:
+        if exponent & 1:
+            result = gf2_multiply(result, base)
+        base = gf2_multiply(base, base)
+        exponent >>= 1
+    return result
+
+
+def test_mulx():
+    assert model.mulx(0) == 0
+    assert model.mulx(1) == 2
+    assert model.mulx(0x80000000) == 0x04C11DB7
+    assert model.mulx(0xFFFFFFFF) == 0xFB3EE249
+
+
+def test_x_has_the_full_order():
+    order = (1 << 32) - 1
+    assert x_power(order) == 1
+    for prime in (3, 5, 17, 257, 65537):
+        assert x_power(order // prime) != 1
+
+
+def test_signature_worked_example():
+    first = [0] * 16
+    first[0], first[8], first[15] = bf16_value(1.0), bf16_value(-128.0), bf16_value(-1.0)
+    second = [bf16_value(100.0)] * 16
+    second[:4] = [0, 0, 0, bf16_value(2.0)]
+    beats = [model.LogitBeat(tuple(first), 0, False), model.LogitBeat(tuple(second), 0, True)]
+    codes = [[model.scale(x, ONE) for x in beat.lanes] for beat in beats]
+    assert model.valid_lanes(1, 20) == 0x000F
+    assert model.beat_fold(codes[0], 0xFFFF) == 0x80003EC0
+    assert model.beat_fold(codes[1], 0x000F) == 0x00008000
+    assert model.pass_signature(beats, 20, ONE, ONE) == 0x04C1E037
+
+
+def test_signature_reference_row():
+    logits = [bf16_value((t - 24) / 8) for t in range(48)]
+    assert model.pass_signature(model.row_beats(logits, 48), 48, ONE, ONE) == 0xC93CD04B
+
+
+def one_row(tag: int, vocab: int, rng: random.Random, pad: int = 0) -> model.Request:
+    descriptor = model.Descriptor(tag=tag, vocab=vocab, top_k=8, seed=rng.getrandbits(32))
+    logits = [bf16_value(rng.gauss(0.0, 2.0)) for _ in range(vocab)]
+    return model.build_request(descriptor, [logits], pad=pad)
+
+
+def with_beat(request: model.Request, position: int, lanes, pmask: int | None = None):
+    beats = list(request.logit_beats)
+    old = beats[position]
+    beats[position] = model.LogitBeat(tuple(lanes), old.pmask if pmask is None else pmask, old.last)
+    return model.Request(request.descriptor_beats, beats, request.topk_default)
+
+
+def outcome(request: model.Request) -> tuple[int, model.RequestRecord]:
+    _, results, records = model.run_streams(request.descriptor_beats, request.logit_beats,
+                                            request.topk_default)
+    return results[0], records[0]
+
+
+@pytest.mark.parametrize("lane", range(16))
+def test_one_changed_token_is_flagged(lane):
+    rng = random.Random(100 + lane)
+    for vocab in (32, 64):
+        count = vocab // 16
+        for beat in (0, count - 1):
+            for trial in range(6):
+                request = one_row(0x5A, vocab, rng)
+                position = count + beat
+                lanes = list(request.logit_beats[position].lanes)
+                old = model.scale(lanes[lane], ONE)
+                while model.scale(lanes[lane], ONE) == old:
+                    lanes[lane] = bf16_value(rng.gauss(0.0, 2.0 if trial else 0.01))
+                result, record = outcome(with_beat(request, position, lanes))
+                assert record.pass_err and result >> 31, (vocab, beat, trial)
+
+
+def test_every_code_change_moves_the_fold():
+    rng = random.Random(7)
+    codes = [rng.getrandbits(16) for _ in range(16)]
+    base = model.beat_fold(codes, 0xFFFF)
+    for lane in range(16):
+        for bit in range(16):
+            changed = list(codes)
+            changed[lane] ^= 1 << bit
+            assert model.beat_fold(changed, 0xFFFF) != base
+            assert model.beat_fold(changed, 0xFFFF & ~(1 << lane)) == \
+                model.beat_fold(codes, 0xFFFF & ~(1 << lane))
+
+
+def test_padding_and_tokens_past_the_vocabulary_are_never_flagged():
+    rng = random.Random(12)
+    request = one_row(0x5B, 50, rng, pad=bf16_value(100.0))
+    position = 4 + 3
+    lanes = list(request.logit_beats[position].lanes[:2]) + [model.BF16_NAN] * 14
+    result, record = outcome(with_beat(request, position, lanes))
+    assert not record.pass_err and not result >> 31
+    assert model.valid_lanes(3, 50) == 0x0003
+    assert model.valid_lanes(8191, model.MAX_VOCAB) == 0xFFFF
+    assert model.valid_lanes(8192, model.MAX_VOCAB) == 0
+    assert model.valid_lanes(4, 50) == 0
+
+
+def test_exchanged_beats_are_flagged():
+    rng = random.Random(13)
+    request = one_row(0x5C, 128, rng)
+    beats = list(request.logit_beats)
+    beats[8 + 2], beats[8 + 5] = beats[8 + 5], beats[8 + 2]
+    beats[8 + 2] = model.LogitBeat(beats[8 + 2].lanes, 0, False)
+    result, record = outcome(model.Request(request.descriptor_beats, beats))
+    assert record.pass_err and result >> 31
+
+
+def test_exchange_of_beats_with_equal_folds_escapes():
+    low = bf16_value(-100.0)
+    assert model.beat_fold([model.scale(low, ONE)] * 16, 0xFFFF) == 0
+    first = [model.LogitBeat((0,) * 16), model.LogitBeat((low,) * 16, 0, True)]
+    second = [model.LogitBeat((low,) * 16), model.LogitBeat((0,) * 16, 0, True)]
+    assert model.pass_signature(first, 32, ONE, ONE) == model.pass_signature(second, 32, ONE, ONE)
+
+
+def test_equal_codes_are_never_flagged():
+    rng = random.Random(14)
+    descriptor = model.Descriptor(tag=0x5D, vocab=32, top_k=8, temperature=ONE, penalty=ONE)
+    logits = [bf16_value(rng.gauss(0.0, 2.0)) for _ in range(32)]
+    logits[:6] = [bf16_value(200.0), bf16_value(-300.0), NAN, 0x3A80, NEG_ZERO, SUBNORM]
+    request = model.build_request(descriptor, [logits], [[0x1234, 0x00FF]])
+    lanes = [POS_INF, NEG_INF, NAN_NEG, 0x3B00, ZERO, 0x3980]
+    lanes += request.logit_beats[2].lanes[6:]
+    request = with_beat(request, 2, lanes, 0xEDCB)
+    result, record = outcome(request)
+    assert not record.pass_err and not result >> 31
+
+
+def test_zero_factors_hide_a_different_second_pass():
+    rng = random.Random(15)
+    descriptor = model.Descriptor(tag=0x5E, vocab=40, top_k=4)
+    passes = [model.row_beats([bf16_value(rng.gauss(0.0, 2.0)) for _ in range(40)], 40)
+              for _ in range(2)]
+    _, results, records = model.run_streams([(descriptor.words()[0], True)], passes[0] + passes[1])
+    assert records[0].desc_err and not records[0].pass_err
+    assert results[0] & model.RESULT_DESC_ERR and not results[0] >> 31
+
+
+def test_pass_error_changes_nothing_else():
+    rng = random.Random(16)
+    descriptor = model.Descriptor(tag=0x5F, rows=3, vocab=100, top_k=8, seed=77, drafts=[3, 4])
+    logits = [[bf16_value(rng.gauss(0.0, 1.0)) for _ in range(100)] for _ in range(3)]
+    for row in logits:
+        row[50] = bf16_value(-50.0)
+    request = model.build_request(descriptor, logits)
+    clean, _ = outcome(request)
+    lanes = list(request.logit_beats[7 + 3].lanes)
+    lanes[2] = bf16_value(-60.0)
+    flagged, record = outcome(with_beat(request, 7 + 3, lanes))
+    assert record.pass_err
+    assert flagged == clean | model.RESULT_PASS_ERR
+
+
+def test_pass_error_stays_with_its_request():
+    rng = random.Random(17)
+    first = one_row(0x61, 48, rng)
+    second = one_row(0x62, 48, rng)
+    lanes = list(first.logit_beats[5].lanes)
+    lanes[15] ^= 0x0040
+    first = with_beat(first, 5, lanes)
+    _, results = model.expected_outputs([first, second])
+    assert results[0] >> 31 and not results[1] >> 31
+    assert results[1] == model.expected_outputs([second])[1][0]
+
+
+def test_other_pass_lengths_give_stream_err():
+    rng = random.Random(18)
+    request = one_row(0x63, 40, rng)
+    beats = list(request.logit_beats)
+    extra = model.LogitBeat((bf16_value(1.0),) * 16, 0, True)
+    longer = beats[:2] + [model.LogitBeat(beats[2].lanes, 0, False), extra]
+    result, record = outcome(model.Request(request.descriptor_beats, longer + beats[3:]))
+    assert record.stream_err and result & model.RESULT_STREAM_ERR
+    first, second = record.signatures[0]
+    assert first == model.mulx(second)
+    result, record = outcome(model.Request(request.descriptor_beats, longer + longer))
+    assert record.stream_err and not record.pass_err
+
+
+def infinity_under_zero_factors() -> model.Request:
+    descriptor = model.Descriptor(tag=0xC8, vocab=40, top_k=4, top_p=0x7333)
+    first = [ONE] * 40
+    second = list(first)
+    second[20] = POS_INF
+    return model.Request([(descriptor.words()[0], True)],
+                         model.row_beats(first, 40) + model.row_beats(second, 40))
+
+
+def second_pass_late() -> model.Request:
+    descriptor = model.Descriptor(tag=0xC9, vocab=40, top_k=4, top_p=0x7333, seed=1)
+    beats = model.row_beats([bf16_value((t - 20) / 8) for t in range(40)], 40)
+    late = beats[:2] + [model.LogitBeat(beats[2].lanes, 0, False),
+                        model.LogitBeat((bf16_value(100.0),) * 16, 0, True)]
+    return model.Request(descriptor.beats(), beats + late)
+
+
+def partial_beat_exchanged(tag: int, low: int) -> model.Request:
+    descriptor = model.Descriptor(tag=tag, vocab=20, top_k=0, top_p=0x7333, seed=1)
+    logits = [0] * 20
+    logits[12], logits[16] = bf16_value(3.0), low
+    beats = model.row_beats(logits, 20)
+    exchanged = [model.LogitBeat(beats[1].lanes, 0, False),
+                 model.LogitBeat(beats[0].lanes, 0, True)]
+    return model.Request(descriptor.beats(), beats + exchanged)
+
+
+# Limit cases of the errors run
+@pytest.mark.parametrize("build, signatures, expected", [
+    (infinity_under_zero_factors,                     (0x00000000, 0x01000000), 0xBC800003),
+    (second_pass_late,                                (0xE84FA28C, 0xD45E58AF), 0xDC900024),
+    (lambda: partial_beat_exchanged(0xCA, 0x3C00),    (0x00000004, 0x00000004), 0x1CA00001),
+    (lambda: partial_beat_exchanged(0xCB, 0x3C40),    (0x00000005, 0x00000006), 0x9CB00001),
+])
+def test_pass_check_limits(build, signatures, expected):
+    result, record = outcome(build())
+    assert record.signatures == [signatures]
+    assert record.pass_err == (signatures[0] != signatures[1])
+    assert result == expected
+
+
+def test_pass_check_limit_steps():
+    beats = second_pass_late().logit_beats
+    first, second = beats[:3], beats[3:]
+    assert model.pass_signature(second, 40, ONE, ONE) == \
+        model.mulx(model.pass_signature(first, 40, ONE, ONE))
+    assert model.scale(POS_INF, 0) == 0x8000 and model.scale(ONE, 0) == 0
+    folds = [model.beat_fold([model.scale(x, ONE) for x in beat.lanes], model.valid_lanes(b, 20))
+             for b, beat in enumerate(partial_beat_exchanged(0xCA, 0x3C00).logit_beats[:2])]
+    assert folds == [0x00000003, 0x00000002]
+
+
+# ----------------------------------------------------------------------------
 # Case generator
 # ----------------------------------------------------------------------------
+
+# Results with PASS_ERR: in errors the three requests whose second pass has
+# another length, the 32 one-token changes, the three combined cases and three
+# of the four limit cases
+PASS_ERR_RESULTS = {"errors": 41, "multirow": 1, "reject": 1, "buffer_reuse": 1}
+
 
 def read_words(path: Path) -> list[str]:
     lines = path.read_text().splitlines()
@@ -571,7 +833,15 @@ def test_case_file_format(run):
         assert len(words) == count
         assert all(len(word) == digits and int(word, 16) >= 0 for word in words)
     results = [int(word, 16) for word in read_words(folder / "results.hex")]
-    assert all(word >> 31 == 0 for word in results)
+    assert sum(word >> 31 for word in results) == PASS_ERR_RESULTS.get(run, 0)
+
+
+def test_errors_run_pass_errors():
+    results = [int(word, 16) for word in read_words(gen_cases.CASES_DIR / "errors" / "results.hex")]
+    flagged = {(word >> 20) & 0xFF for word in results if word >> 31}
+    limits = {0xC8, 0xC9, 0xCB}
+    assert flagged == {0xE2, 0xE3, 0xEA, 0xC1, 0xC2, 0xC3} | limits | set(range(0xA0, 0xC0))
+    assert results[-5:-1] == [0xBC800003, 0xDC900024, 0x1CA00001, 0x9CB00001]
 
 
 def test_workload_is_conflict_free():

@@ -324,6 +324,8 @@ module alcor_smp #(
   logic [15:0]  max_value;
   logic         max_done;
   logic         max_busy;
+  logic         pass_done;
+  logic         pass_differs;
 
   smp_bin_queue u_bin_queue (
     .clk          (clk),
@@ -360,6 +362,19 @@ module alcor_smp #(
     .max_value    (max_value),
     .max_done     (max_done),
     .busy         (max_busy)
+  );
+
+  // Both passes of a row are signed as they leave the queue, in stream order.
+  smp_pass_check u_pass_check (
+    .clk          (clk),
+    .reset        (reset),
+    .in_valid     (bin_credit_return),
+    .in_pass      (bq_pass),
+    .in_q         (bq_q),
+    .in_tok_valid (bq_tok_valid),
+    .in_row_last  (bq_row_last),
+    .row_done     (pass_done),
+    .row_differs  (pass_differs)
   );
 
   // --------------------------------------------------------------------------
@@ -416,6 +431,7 @@ module alcor_smp #(
   logic [7:0]          pass2_tag;
   logic                pass2_desc_err;
   logic                pass2_stream_err;
+  logic                pass2_pass_err;
 
   smp_ctrl u_ctrl (
     .clk               (clk),
@@ -439,6 +455,8 @@ module alcor_smp #(
     .rc_desc_err       (rc_desc_err),
     .max_value         (max_value),
     .max_done          (max_done),
+    .pass_done         (pass_done),
+    .pass_differs      (pass_differs),
     .clk_bins          (clk_bins),
     .clk_scan          (clk_scan),
     .clk_cand          (clk_cand),
@@ -469,7 +487,8 @@ module alcor_smp #(
     .pass2_seed        (pass2_seed),
     .pass2_tag         (pass2_tag),
     .pass2_desc_err    (pass2_desc_err),
-    .pass2_stream_err  (pass2_stream_err)
+    .pass2_stream_err  (pass2_stream_err),
+    .pass2_pass_err    (pass2_pass_err)
   );
 
   smp_bin_steer u_steer (
@@ -560,6 +579,7 @@ module alcor_smp #(
     .tag          (pass2_tag),
     .desc_err     (pass2_desc_err),
     .stream_err   (pass2_stream_err),
+    .pass_err     (pass2_pass_err),
     .idle         (sampler_idle),
     .read_enable  (sample_read),
     .read_addr    (sample_addr),

@@ -29,6 +29,9 @@ module smp_ctrl (
   input  logic [15:0]          max_value,
   input  logic                 max_done,
 
+  input  logic                 pass_done,
+  input  logic                 pass_differs,
+
   output logic                 clk_bins,
   output logic                 clk_scan,
   output logic                 clk_cand,
@@ -65,7 +68,8 @@ module smp_ctrl (
   output logic [31:0]          pass2_seed,
   output logic [7:0]           pass2_tag,
   output logic                 pass2_desc_err,
-  output logic                 pass2_stream_err
+  output logic                 pass2_stream_err,
+  output logic                 pass2_pass_err
 );
 
   typedef enum logic [2:0] {
@@ -304,6 +308,13 @@ module smp_ctrl (
 
     if (cand_accept && bq_row_last) begin
       pass2_stream_err <= bq_err;
+    end
+
+    // The compare is written three cycles after the row's last pass-2 beat
+    // leaves the queue. The sampler takes it after the candidate drain, ten
+    // cycles after that beat at the earliest.
+    if (pass_done) begin
+      pass2_pass_err <= pass_differs;
     end
   end
 

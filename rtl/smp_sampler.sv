@@ -20,6 +20,7 @@ module smp_sampler (
   input  logic [7:0]           tag,
   input  logic                 desc_err,
   input  logic                 stream_err,
+  input  logic                 pass_err,
   output logic                 idle,
 
   output logic                 read_enable,
@@ -60,6 +61,7 @@ module smp_sampler (
   logic [7:0]   row_tag;
   logic         row_desc_err;
   logic         row_stream_err;
+  logic         row_pass_err;
 
   logic [31:0]  s0;
   logic [31:0]  s1;
@@ -171,10 +173,12 @@ module smp_sampler (
       row_tag        <= 8'd0;
       row_desc_err   <= 1'b0;
       row_stream_err <= 1'b0;
+      row_pass_err   <= 1'b0;
     end else if (state == IDLE && start) begin
       row_tag        <= tag;
       row_desc_err   <= desc_err;
       row_stream_err <= stream_err;
+      row_pass_err   <= pass_err | (row_pass_err & ~first_row);
     end
   end
 
@@ -290,7 +294,7 @@ module smp_sampler (
   end
 
   assign idle    = state == IDLE;
-  assign rs_data = {1'b0, row_stream_err, row_desc_err, bonus, row_tag, accepted, token};
+  assign rs_data = {row_pass_err, row_stream_err, row_desc_err, bonus, row_tag, accepted, token};
 
   // --------------------------------------------------------------------------
   // Serial multiplier

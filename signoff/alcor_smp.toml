@@ -9,14 +9,17 @@ design   = "design.json"
 # Time-outs for about 100,000 cells
 patience = 4
 
-# A trial layout elsewhere is judged with -D results=FOLDER.
+# A trial layout elsewhere is judged with -D results=FOLDER. The logic
+# checks before layout read the synthesised netlist's database with
+# -D final=1_synth.
 [vars]
 results = "build/alcor_smp"
+final   = "6_final"
 
 [files]
 synth = "$results/1_synth.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+odb   = "$results/$final.odb"
+gds   = "$results/$final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -114,6 +117,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains, the scan_en buffer tree and the scan_out buffers are added after placement"
 
+# Synthesis merges eo_q[22] of the scan unit's weight into eo_q[21], since
+# bits 22 and 21 of the EO table are equal in all 64 entries. The RTL
+# comparison finds no partner for it there, so what it feeds rests on the
+# random runs.
+[[retimed]]
+registers = ["u_scan.u_weight.eo_q[22]"]
+reason    = "synthesis merges it into eo_q[21], whose next state is equal in every entry of the EO table"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
@@ -126,8 +137,8 @@ reason = "DLLx1 lock-up latch where chain 0 passes from its apb_pclk segment to 
 [[allow]]
 what   = "constant_output"
 names  = ["apb_prdata[1]", "apb_prdata[2]", "apb_prdata[3]", "apb_prdata[4]",
-          "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "res_data[31]"]
-reason = "read-data bits 7:1 are zero in ID, CTRL and STATUS, and result bit 31 is reserved as zero"
+          "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]"]
+reason = "read-data bits 7:1 are zero in ID, CTRL and STATUS"
 
 [[allow]]
 what   = "unread_input"
@@ -191,3 +202,41 @@ sources.VSS = [
     ["M9",  206.16,   66.96], ["M9",  206.16,   90.96], ["M9",  206.16,   94.96], ["M9",  206.16,   98.96], ["M9",  206.16,  102.96],
     ["M9",  206.16,  106.96], ["M9",  206.16,  130.96], ["M9",  206.16,  134.96], ["M9",  206.16,  138.96], ["M9",  206.16,  142.96],
 ]
+
+# ----------------------------------------------------------------------------
+# Faults of the second-pass check
+# ----------------------------------------------------------------------------
+
+# The check is a small part of the RTL, so the mutant draw seldom lands on it.
+# Each patch applies to rtl/ and must fail the bench in the run named, which
+# holds the case written against it. The case files over 1 MB are named in
+# needs, because a project copy past 3 GB leaves such files out.
+[[fault]]
+patch = "tb/faults/flag_last_row.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=multirow"
+
+[[fault]]
+patch = "tb/faults/lane_left_out.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tb/faults/flag_cleared_early.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tb/faults/first_signature_not_held.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tb/faults/flag_leaks.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=reject"
+
+[[fault]]
+patch = "tb/faults/flag_cleared_while_held.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=buffer_reuse"

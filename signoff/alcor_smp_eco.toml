@@ -146,6 +146,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains, the scan_en buffer tree and the scan_out buffers are added after placement"
 
+# Synthesis merges eo_q[22] of the scan unit's weight into eo_q[21], since
+# bits 22 and 21 of the EO table are equal in all 64 entries. The RTL
+# comparison finds no partner for it there, so what it feeds rests on the
+# random runs.
+[[retimed]]
+registers = ["u_scan.u_weight.eo_q[22]"]
+reason    = "synthesis merges it into eo_q[21], whose next state is equal in every entry of the EO table"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
@@ -158,8 +166,8 @@ reason = "DLLx1 lock-up latch where chain 0 passes from its apb_pclk segment to 
 [[allow]]
 what   = "constant_output"
 names  = ["apb_prdata[1]", "apb_prdata[2]", "apb_prdata[3]", "apb_prdata[4]",
-          "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "res_data[31]"]
-reason = "read-data bits 7:1 are zero in ID, CTRL and STATUS, and result bit 31 is reserved as zero"
+          "apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]"]
+reason = "read-data bits 7:1 are zero in ID, CTRL and STATUS"
 
 [[allow]]
 what   = "unread_input"

@@ -7,12 +7,9 @@ SIGNOFF_OUT    := build/signoff/$(DESIGN)
 SIGNOFF_LOG    := build/signoff/$(DESIGN).log
 ECO_OUT        := build/signoff/$(DESIGN)_eco
 ECO_LOG        := build/signoff/$(DESIGN)_eco.log
-PASS_OUT       := build/signoff/$(DESIGN)_pass
-PASS_LOG       := build/signoff/$(DESIGN)_pass.log
 OWN_LOG_DIR    := build/signoff/own
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?=
-PASS_RECORD    ?= $(SIGNOFF_RECORD)
 
 .PHONY: signoff
 
@@ -42,15 +39,11 @@ stage_time = printf '%s  %-24s %6d s\n' "$$(date -u +%FT%TZ)" $(1) $$(( $$(date 
 # leakage-recovery ECO database made from it by signoff/alcor_smp_eco.toml.
 # Both hold their figures to runs/signoff.csv. A run whose figures are meant
 # to change writes them instead, with SIGNOFF_RECORD=--record.
-# The second-pass check ECO database is judged by signoff/alcor_smp_pass.toml,
-# on the patched copy's RTL and bench; its figures are recorded on their own
-# with PASS_RECORD=--record.
 # SIGNOFF OPEN, with every failure on the pending list, is accepted. Any other
 # verdict or exit status fails the target once the own checks have run. The
 # leakage before and after each ECO is estimated on the activity that the
 # power check of the first run writes.
-signoff: $(BUILD_DIR)/6_final.gds views eco-views eco-timing \
-         pass-check-design pass-check-views pass-check-timing
+signoff: $(BUILD_DIR)/6_final.gds views eco-views eco-timing
 	@mkdir -p $(OWN_LOG_DIR)
 	@failed=""; \
 	start=$$(date +%s); \
@@ -72,38 +65,20 @@ signoff: $(BUILD_DIR)/6_final.gds views eco-views eco-timing \
 	esac; \
 	$(call stage_time,signoff_eco); \
 	start=$$(date +%s); \
-	{ signoff run signoff/$(DESIGN)_pass.toml -D results=$(BUILD_DIR) -D pass_check=$(PASS_CHECK_DIR) \
-	      --out $(PASS_OUT) -j $(SIGNOFF_JOBS) $(PASS_RECORD); \
-	  echo $$? > $(PASS_LOG).status; } 2>&1 | tee $(PASS_LOG); \
-	pass_verdict=$$(grep '^SIGNOFF ' $(PASS_LOG) | tail -n 1); \
-	case "$$(cat $(PASS_LOG).status) $$pass_verdict" in \
-	    "0 SIGNOFF PASS "*|"0 SIGNOFF OPEN "*) ;; \
-	    *) failed="$$failed signoff_pass" ;; \
-	esac; \
-	$(call stage_time,signoff_pass); \
-	start=$$(date +%s); \
-	\
 	$(call own_check,clock_report,$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD_DIR)/6_final.odb); \
 	$(call own_check,scan_shift,$(MAKE) --no-print-directory scan-shift); \
 	$(call own_check,vt_share,$(MAKE) --no-print-directory vt-share VT_DB=$(BUILD_DIR)/6_final.odb); \
 	$(call own_check,eco_vt,$(MAKE) --no-print-directory eco-vt); \
 	$(call own_check,eco_power,$(MAKE) --no-print-directory eco-power); \
 	$(call own_check,floorplan,$(MAKE) --no-print-directory check-floorplan); \
+	$(call own_check,floorplan_eco,$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(BUILD_DIR)/7_eco.odb); \
 	$(call own_check,xcheck,$(MAKE) --no-print-directory xcheck); \
 	$(call own_check,cdc,scripts/cdc_check.sh); \
 	$(call own_check,east_latency,scripts/east_latency.sh); \
-	$(call own_check,pass_check_model,$(MAKE) --no-print-directory pass-check-model); \
-	$(call own_check,pass_check_cases,$(MAKE) --no-print-directory pass-check-cases); \
-	$(call own_check,pass_check_vt,$(MAKE) --no-print-directory pass-check-vt); \
-	$(call own_check,pass_check_power,$(MAKE) --no-print-directory pass-check-power); \
-	$(call own_check,pass_check_scan_shift,$(MAKE) --no-print-directory pass-check-scan-shift); \
-	$(call own_check,pass_check_merged,$(MAKE) --no-print-directory pass-check-merged); \
-	$(call own_check,pass_check_nets,$(MAKE) --no-print-directory pass-check-nets); \
 	$(call stage_time,own_checks); \
 	\
 	echo "closed database:     $${verdict:-SIGNOFF verdict missing}"; \
 	echo "ECO database:        $${eco_verdict:-SIGNOFF verdict missing}"; \
-	echo "pass-check database: $${pass_verdict:-SIGNOFF verdict missing}"; \
 	if [ -n "$$failed" ]; then \
 	    echo "SIGN-OFF TARGET FAIL:$$failed"; \
 	    exit 1; \
