@@ -67,14 +67,16 @@ $(BUILD_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) syn/synth.tcl syn/smp_clock_g
 $(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.v $(call stamps,flow/netlist_db.tcl flow/setup.tcl)
 	$(call run,$(OPENROAD) flow/netlist_db.tcl,1_synth_db)
 
-# Sign-off's logic checks on that database, ahead of any layout
+# Sign-off's logic checks on that database ahead of any layout, or with
+# LOGIC_STAGE=3_scan on the placed and scan-stitched database before routing
 LOGIC_CHECKS := design,bench,gatesim,equiv,rtl,structure
-LOGIC_OUT    := build/signoff/$(DESIGN)_logic
+LOGIC_STAGE  ?= 1_synth
+LOGIC_OUT    := build/signoff/$(DESIGN)_logic_$(LOGIC_STAGE)
 
 .PHONY: logic-check
 
-logic-check: $(BUILD_DIR)/1_synth.odb
-	signoff run signoff/$(DESIGN).toml -D results=$(BUILD_DIR) -D final=1_synth --only $(LOGIC_CHECKS) \
+logic-check: $(BUILD_DIR)/$(LOGIC_STAGE).odb
+	signoff run signoff/$(DESIGN).toml -D results=$(BUILD_DIR) -D final=$(LOGIC_STAGE) --only $(LOGIC_CHECKS) \
 	    --out $(LOGIC_OUT) -j $(SIGNOFF_JOBS) -v
 
 # ----------------------------------------------------------------------------
@@ -87,8 +89,12 @@ $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call stamps,flow/floorp
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
 	@cat $(REPORTS_DIR)/floorplan_bands.txt
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call stamps,flow/pdn.tcl)
+$(BUILD_DIR)/2_2_pdn.odb: $(BUILD_DIR)/2_1_floorplan.odb $(call stamps,flow/pdn.tcl)
 	$(call run,$(OPENROAD) flow/pdn.tcl,2_2_pdn)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_2_pdn.odb $(call stamps,flow/spares.tcl flow/settings.tcl)
+	$(call run,$(OPENROAD) flow/spares.tcl,2_3_spares)
+	@cat $(REPORTS_DIR)/spares.txt
 
 # ----------------------------------------------------------------------------
 # Placement

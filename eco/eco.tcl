@@ -346,13 +346,13 @@ proc run_batch {id members} {
 # Vt census
 # ----------------------------------------------------------------------------
 
-# Logic cells as the Vt-share report counts them, without taps, fill, decap
-# and macros
+# Logic cells as the Vt-share report counts them, without taps, fill, decap,
+# macros and spares
 proc census {} {
     set counts [dict create R 0 L 0 SL 0]
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
         if {![regexp {^(\w+?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} continue
         if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} continue
         dict incr counts $flavour
@@ -399,8 +399,13 @@ if {$pass eq "pick"} {
     set candidates  {}
     set clock_cells 0
     set registers   0
+    set spares      0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$inst isDoNotTouch]} {
+            incr spares
+            continue
+        }
         if {![regexp {^(\w+?)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} continue
         if {[regexp {^(TAPCELL|FILLER|DECAP)} $base]} continue
         if {[is_register $base]} {
@@ -434,7 +439,7 @@ if {$pass eq "pick"} {
 
     # Most slack first, by name where the slack is equal
     set candidates [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]]
-    note "eco: [llength $candidates] candidates, $clock_cells clock-tree cells and $registers registers left out, RVT target $rvt_target cells"
+    note "eco: [llength $candidates] candidates, $clock_cells clock-tree cells, $registers registers and $spares dont-touch spares left out, RVT target $rvt_target cells"
 
     set batch 0
     set next  0

@@ -37,10 +37,16 @@ source $activity
 
 set leakage [dict create RVT 0.0 LVT 0.0 SLVT 0.0 macros 0.0 other 0.0]
 set total   [dict create internal 0.0 switching 0.0 leakage 0.0]
+set spare_leakage 0.0
+set spare_cells   0
 foreach inst [sta::network_leaf_instances] {
     if {[$inst liberty_cell] eq "NULL"} continue
     lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leak
     set cell [get_property $inst ref_name]
+    if {[string match spare_* [get_full_name $inst]]} {
+        set spare_leakage [expr {$spare_leakage + $leak}]
+        incr spare_cells
+    }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour]} {
         set flavour [dict get {R RVT L LVT SL SLVT} $flavour]
     } elseif {$cell in $macros} {
@@ -65,6 +71,10 @@ foreach flavour {RVT LVT SLVT macros other} {
 }
 set value [expr {[dict get $total leakage] * 1e6}]
 puts $file [format "%-10s %14.2f %14.2f" total $value [expr {$value * $instances}]]
+set spares [expr {$spare_leakage * 1e6}]
+puts $file [format "%-10s %14.2f %14.2f" spares $spares [expr {$spares * $instances}]]
+puts $file [format "%-10s %14.2f %14.2f" "no spares" [expr {$value - $spares}] [expr {($value - $spares) * $instances}]]
+puts $file "spare cells $spare_cells"
 puts $file ""
 puts $file [format "%-10s %14s %14s" power "one (mW)" "$instances (mW)"]
 foreach part {internal switching leakage} {

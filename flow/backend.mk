@@ -81,3 +81,12 @@ $(BUILD_DIR)/alcor_smp_%.lib: $(BUILD_DIR)/6_final.odb $(call stamps,flow/views.
 
 scan-shift: $(BUILD_DIR)/6_final.v
 	SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift scripts/scan_shift.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/scan_chains.txt
+
+# The same simulation on the placed, scan-stitched netlist, before routing
+.PHONY: scan-shift-placed
+
+$(BUILD_DIR)/3_scan.v: $(BUILD_DIR)/3_scan.odb $(call stamps,flow/netlist.tcl)
+	$(call run,NETLIST_DB=$< NETLIST_V=$@ $(OPENROAD) flow/netlist.tcl,3_scan_netlist)
+
+scan-shift-placed: $(BUILD_DIR)/3_scan.v
+	SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift_placed scripts/scan_shift.sh $< $(BUILD_DIR)/scan_chains.txt

@@ -63,6 +63,18 @@ detailed_placement
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# The tree builder moves every sink onto a leaf buffer, so the spare flops
+# are freed from dont-touch until the tree and its trimming are done. They
+# sit on clk itself, so each lands on a leaf of the ungated tree.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+puts "cts: [llength $spare_flops] spare flops on the tree"
+
 clock_tree_synthesis \
     -root_buf                     BUFx16f_ASAP7_75t_SL \
     -buf_list                     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -356,6 +368,10 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
 }
 puts "cts: $moved registers moved, [llength $trimmed] delay buffers removed: [lsort -dictionary $trimmed]"
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair

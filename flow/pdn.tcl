@@ -59,4 +59,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $results_dir/2_floorplan.odb
+write_db $results_dir/2_2_pdn.odb

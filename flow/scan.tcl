@@ -237,6 +237,27 @@ set chains $ordered
 # Stitching
 # ----------------------------------------------------------------------------
 
+# The spare flops are dont-touch from their insertion, which odb enforces on
+# every connection. They are freed for the stitching alone and marked again
+# below. The resizer stops with an error on a net that it wants to buffer
+# when a load pin is dont-touch (RSZ-3006), so no spare input may sit on a
+# net of the design. Each spare flop's scan input is driven by a delay cell
+# of its own, whose output net is the spare's, and each cluster's scan
+# enable by a buffer of its own. The delay cell keeps the hold margin that
+# the resizer can no longer repair on that net.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+puts "scan: [llength $spare_flops] spare flops join the chains"
+set spare_input_master  [$db findMaster HB2xp67_ASAP7_75t_L]
+set spare_enable_master [$db findMaster BUFx2_ASAP7_75t_L]
+set spare_nets          {}
+set spare_enables       [dict create]
+
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -278,8 +299,32 @@ foreach chain $chains {
             lappend lines "  [$latch getName] lock-up"
         }
         foreach inst $segment {
-            [$inst findITerm SI] connect $previous
-            lappend enable_pins [$inst findITerm SE]
+            if {[lsearch -exact $spare_flops $inst] >= 0} {
+                set name    [$inst getName]
+                set cluster [join [lrange [split $name _] 0 2] _]
+                set cell    [odb::dbInst_create $block $spare_input_master scan_spare_input_$name]
+                $cell setOrigin {*}[$inst getOrigin]
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $previous
+                set net [odb::dbNet_create $block ${name}_si]
+                [$cell findITerm Y] connect $net
+                [$inst findITerm SI] connect $net
+                lappend spare_nets $net
+                if {![dict exists $spare_enables $cluster]} {
+                    set buffer [odb::dbInst_create $block $spare_enable_master scan_spare_enable_[string range $cluster 6 end]]
+                    $buffer setOrigin {*}[$inst getOrigin]
+                    $buffer setPlacementStatus PLACED
+                    set net [odb::dbNet_create $block ${cluster}_se]
+                    [$buffer findITerm Y] connect $net
+                    lappend spare_nets $net
+                    lappend enable_pins [$buffer findITerm A]
+                    dict set spare_enables $cluster $net
+                }
+                [$inst findITerm SE] connect [dict get $spare_enables $cluster]
+            } else {
+                [$inst findITerm SI] connect $previous
+                lappend enable_pins [$inst findITerm SE]
+            }
             set output [$inst findITerm QN]
             if {[$output getNet] eq "NULL"} {
                 $output connect [odb::dbNet_create $block "scan_net_[$inst getName]"]
@@ -364,6 +409,13 @@ foreach iterm $loads {
     $iterm connect $enable_net
 }
 global_connect
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+    $net setDoNotTouch 1
+}
+puts "scan: [llength $spare_nets] spare scan input and enable nets"
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalisation

@@ -37,6 +37,7 @@ proc um {dbu} {
 # ----------------------------------------------------------------------------
 
 set target_utilisation 0.54
+set lowest_utilisation 0.53
 set target_aspect      1.5
 set target_edges {
     lg_     west
@@ -81,15 +82,23 @@ odb::read_db $floorplan_db $floorplan
 set block [[$floorplan_db getChip] getBlock]
 set dbu_per_micron [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set area  0.0
+set area       0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP"} continue
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell}]
+    } else {
+        set area [expr {$area + $cell}]
+    }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set measured  [expr {$area / $core_area}]
-judge utilisation [expr {abs($measured - $target_utilisation) <= 0.01}] [format "%.3f (cells and macros over core, taps aside)" $measured]
+set core_area      [expr {[um [$core dx]] * [um [$core dy]]}]
+set with_spares    [expr {($area + $spare_area) / $core_area}]
+set without_spares [expr {$area / $core_area}]
+judge utilisation [expr {$with_spares <= $target_utilisation + 1e-6 && $with_spares >= $lowest_utilisation - 1e-6}] \
+    [format "%.5f with spares, %.5f without (cells and macros over core, taps aside)" $with_spares $without_spares]
 odb::dbDatabase_destroy $floorplan_db
 
 # ----------------------------------------------------------------------------
@@ -271,6 +280,164 @@ if {$stage eq "place"} {
     incr not_judged
     puts [format "N/A   %-28s %s" keepout_cells "$cells_in cells inside a macro halo before legalisation, judged after it"]
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set recorded [dict create]
+foreach {name type} {spare_clusters Int spare_cells Int spare_pitch_x Double spare_pitch_y Double} {
+    set property [odb::db${type}Property_find $block $name]
+    dict set recorded $name [expr {$property eq "NULL" ? -1 : [$property getValue]}]
+}
+
+set spares   {}
+set clusters [dict create]
+set strays   0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lappend spares $inst
+    if {[regexp {^spare_c\d+_r\d+(?=_)} [$inst getName] prefix]} {
+        dict lappend clusters $prefix $inst
+    } else {
+        incr strays
+    }
+}
+set spare_count   [llength $spares]
+set cluster_count [dict size $clusters]
+set record [expr {[dict get $recorded spare_cells] < 0 ? "none on the block" :
+                  "block records [dict get $recorded spare_cells] in [dict get $recorded spare_clusters]"}]
+judge spare_count [expr {$spare_count > 0 && $strays == 0 && $spare_count == [dict get $recorded spare_cells] &&
+                         $cluster_count == [dict get $recorded spare_clusters]}] \
+    "$spare_count cells in $cluster_count clusters, $strays outside a cluster, $record"
+
+# Cluster contents
+set mix [dict create TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1]
+foreach {kind count} $spare_mix {
+    dict incr mix ${kind}_ASAP7_75t_L $count
+}
+set mix       [lsort -stride 2 $mix]
+set off_mix   {}
+set few_flops {}
+dict for {prefix members} $clusters {
+    set found [dict create]
+    set flops 0
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        dict incr found $master
+        if {[string match SDFH* $master]} {
+            incr flops
+        }
+    }
+    if {[lsort -stride 2 $found] ne $mix} {
+        lappend off_mix $prefix
+    }
+    if {$flops < 2} {
+        lappend few_flops $prefix
+    }
+}
+judge spare_mix   [expr {$cluster_count > 0 && [llength $off_mix] == 0}] \
+    "[llength $off_mix] of $cluster_count clusters off the mix [lrange $off_mix 0 3]"
+judge spare_flops [expr {$cluster_count > 0 && [llength $few_flops] == 0}] \
+    "[llength $few_flops] of $cluster_count clusters with fewer than two scan flops [lrange $few_flops 0 3]"
+
+# Grid
+set pitch_x [dict get $recorded spare_pitch_x]
+set pitch_y [dict get $recorded spare_pitch_y]
+set pitches [lmap pitch [list $pitch_x $pitch_y] {if {$pitch < 0} {string cat none} else {format %.2f $pitch}}]
+judge spare_pitch [expr {$pitch_x > 0 && $pitch_y > 0 && $pitch_x <= $spare_pitch + 1e-6 && $pitch_y <= $spare_pitch + 1e-6}] \
+    "[join $pitches { x }] um, at most $spare_pitch um"
+
+# Rows and taps move a cluster off its grid point by a few tenths of a micron.
+set grid_tolerance 1.0
+set channel_x0 $west_x1
+set channel_x1 $centre_x1
+set channel_y0 [$core yMax]
+set channel_y1 [$core yMin]
+if {[dict size $banks] == 8} {
+    set channel_y0 [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {[[dict get $banks $index] getBBox] yMax}]]
+    set channel_y1 [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {[[dict get $banks $index] getBBox] yMin}]]
+}
+set off_grid   {}
+set worst      0.0
+set in_channel 0
+dict for {prefix members} $clusters {
+    scan $prefix spare_c%d_r%d column row
+    set x0 [$core xMax]
+    set y0 [$core yMax]
+    set x1 [$core xMin]
+    set y1 [$core yMin]
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x0  [expr {min($x0, [$box xMin])}]
+        set y0  [expr {min($y0, [$box yMin])}]
+        set x1  [expr {max($x1, [$box xMax])}]
+        set y1  [expr {max($y1, [$box yMax])}]
+    }
+    set point_x [expr {[um [$core xMin]] + ($column + 0.5) * $pitch_x}]
+    set point_y [expr {[um [$core yMin]] + ($row + 0.5) * $pitch_y}]
+    set offset  [expr {max(abs([um [expr {$x0 + $x1}]] / 2 - $point_x), abs([um [expr {$y0 + $y1}]] / 2 - $point_y))}]
+    set worst   [expr {max($worst, $offset)}]
+    if {$offset > $grid_tolerance || $point_x > [um [$core xMax]] || $point_y > [um [$core yMax]]} {
+        lappend off_grid $prefix
+    }
+    if {$x0 >= $channel_x0 && $x1 <= $channel_x1 && $y0 >= $channel_y0 && $y1 <= $channel_y1} {
+        incr in_channel
+    }
+}
+judge spare_grid    [expr {$cluster_count > 0 && [llength $off_grid] == 0}] \
+    [format "%d of %d clusters off their grid point, worst %.2f um %s" [llength $off_grid] $cluster_count $worst [lrange $off_grid 0 3]]
+judge spare_channel [expr {$in_channel > 0}] \
+    [format "%d clusters between the bank rows (%.2f to %.2f um) of the centre band" $in_channel [um $channel_y0] [um $channel_y1]]
+
+# Status
+set movable     0
+set loose_cells 0
+set keepout     0
+foreach inst $spares {
+    incr movable     [expr {![$inst isFixed] || ![$inst isPlaced]}]
+    incr loose_cells [expr {![$inst isDoNotTouch]}]
+    incr keepout     [overlaps [$inst getBBox] $keepouts]
+}
+set spare_nets 0
+set loose_nets 0
+foreach net [$block getNets] {
+    if {![string match spare_* [$net getName]]} continue
+    incr spare_nets
+    incr loose_nets [expr {![$net isDoNotTouch]}]
+}
+judge spare_fixed      [expr {$spare_count > 0 && $movable == 0}] "$movable of $spare_count not fixed in place"
+judge spare_dont_touch [expr {$spare_count > 0 && $loose_cells == 0 && $loose_nets == 0}] \
+    "$loose_cells of $spare_count cells and $loose_nets of $spare_nets nets without dont-touch"
+judge spare_keepout    [expr {$spare_count > 0 && $keepout == 0}] "$keepout inside a macro halo"
+
+# The scan and clock stages join the scan input, scan enable, clock and
+# output of each spare flop to nets of the chains and the tree, some of them
+# with the prefix, so a net on those pins alone is not judged. Every other
+# signal pin of a spare must be on a spare net that reaches spares alone.
+set misnamed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set owned  0
+    set shared 0
+    set others [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match spare_* [$inst getName]]} {
+            incr others
+        } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {SI SE CLK QN}} {
+            incr shared
+        } else {
+            incr owned
+        }
+    }
+    set named [string match spare_* [$net getName]]
+    if {$owned > 0 ? !$named || $others > 0 : $named && $others > 0 && $shared == 0} {
+        lappend misnamed [$net getName]
+    }
+}
+judge spare_prefix [expr {$spare_count > 0 && [llength $misnamed] == 0}] \
+    "[llength $misnamed] nets that mix spare and other pins or lack the prefix [lrange $misnamed 0 3]"
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -16,7 +16,7 @@ status=0
 
 # CI runs the flow through global placement, so the stages up to there must
 # have run. The legalised placement is judged whenever its log is there.
-stages="2_1_floorplan 2_2_pdn 3_1_global_place"
+stages="2_1_floorplan 2_2_pdn 2_3_spares 3_1_global_place"
 if [ -e "$logs/3_place.log" ]; then
     stages="$stages 3_place"
 fi

@@ -35,6 +35,36 @@ lefdef.lef_files = [
 lefdef.produce_routing = wires
 lefdef.produce_special_routing = True
 
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Each cluster is drawn as its outline grown by 1.5 um, on a layer of its
+# own, since its cells are a few pixels wide at this scale.
+def spare_clusters(path):
+    clusters = {}
+    inside = False
+    units = 1000
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "COMPONENTS":
+                inside = True
+            elif words[0] == "END" and words[1:2] == ["COMPONENTS"]:
+                break
+            elif inside and words[0] == "-" and words[1].startswith("spare_"):
+                if "(" not in words:
+                    continue
+                at = words.index("(")
+                x, y = int(words[at + 1]), int(words[at + 2])
+                key = "_".join(words[1].split("_")[:3])
+                clusters.setdefault(key, []).append((x, y, words[2]))
+    return clusters, units
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -42,12 +72,27 @@ view.set_config("text-visible", "false")
 index = view.load_layout(def_path, options, True)
 view.max_hier()
 
+layout = view.cellview(index).layout()
+top = view.cellview(index).cell
+clusters, units = spare_clusters(def_path)
+spare_layer = layout.layer(db.LayerInfo(1000, 0, "SPARE"))
+scale = 1.0 / (units * layout.dbu)
+for members in clusters.values():
+    box = db.Box()
+    for x, y, master in members:
+        cell = layout.cell(master)
+        width = cell.bbox().width() if cell is not None else 0
+        height = cell.bbox().height() if cell is not None else 0
+        left, bottom = int(round(x * scale)), int(round(y * scale))
+        box += db.Box(left, bottom, left + width, bottom + height)
+    top.shapes(spare_layer).insert(box.enlarged(int(round(1.5 / layout.dbu))))
+
 # ----------------------------------------------------------------------------
 # Layers worth showing
 # ----------------------------------------------------------------------------
 
-# Cells show through their M1 pins, macros through their M4 obstruction, and
-# the supply straps on M8 and M9 as outlines only.
+# Cells show through their M1 pins, macros through their M4 obstruction and
+# spare clusters in magenta. The M8 and M9 straps would hide the placement.
 shown = {
     "OUTLINE": ("#000000", 1),
     "M1.PIN": ("#808080", 0),
@@ -55,8 +100,7 @@ shown = {
     "M4.PIN": ("#d02020", 0),
     "M5.PIN": ("#d02020", 0),
     "M6.PIN": ("#d02020", 0),
-    "M8": ("#c08020", 1),
-    "M9": ("#20a040", 1),
+    "SPARE": ("#e000e0", 0),
 }
 
 # A routed view shows the wires on M4 to M7 over the cells. M2 and M3 are
@@ -70,7 +114,6 @@ if wires:
         "M6": ("#d080c0", 0),
         "M7": ("#e04040", 0),
     })
-layout = view.cellview(index).layout()
 view.clear_layers()
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
