@@ -376,3 +376,97 @@ below with the run or check that covers each.
        partial beat B-1 counts as several tokens changed, which escapes with
        probability about 2^-32 on random data.
      - run errors, tag 0xCA (the escape, no PASS_ERR) and tag 0xCB (PASS_ERR)
+
+Release 2.0
+===========
+
+Release 2.0 is a base-layer revision. It puts the second-pass check into the
+RTL and adds the spare cells of the Alcor-SMP specification, section Spare
+cells. The request was read against the Alcor-SMP requirements, the plan, the
+specification and the flow scripts in one independent reading, made without
+part in the request, that worked cases through it before it was filed. Each of
+its findings, SR-1 to SR-7, changed the request. No requirement was eased. The
+findings are listed below with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - The 524 rows hold 13,216 um2 of cells at 0.54, and the netlist of
+       release 1.0.1 left 217 um2 of them. The check's logic takes about
+       100 um2 and a pool of 1 % of the cells (about 1,050 spares) about
+       120 um2. The floorplan sized the core from the synthesised netlist
+       alone, so it would report about 0.536 with the spares left out, and
+       counting them at that size needs 532 rows and a die of 32,519 um2,
+       over the die goal.
+     - high
+     - The starting utilisation counts the spares and stays at most 0.54 in
+       the unchanged outline. The pool takes the room that is left, which is
+       smaller than 1 % of the cells.
+     - ``spares.txt`` of the floorplan stage, with the utilisation with and
+       without the spares, and the utilisation item of ``make
+       check-floorplan`` (run R19)
+   * - SR-2
+     - Global placement runs ``repair_tie_fanout``, which passes over
+       dont-touch instances and nets only. Each cluster's two ties would be
+       replaced by a new, movable tie for every tied pin, on nets without the
+       prefix, so the pool would triple and the floorplan check would fail on
+       the prefix and on fixed placement.
+     - medium
+     - Every spare instance and net is dont-touch from insertion to hand-off.
+     - spare items of ``make check-floorplan`` (count, fixed, dont-touch,
+       prefix, keep-out) on the database after global placement in CI, and on
+       the leakage-recovery ECO database in ``make signoff`` (own check
+       floorplan_eco)
+   * - SR-3
+     - The six fault patches of the check applied to the patched copy under
+       the build folder and named its case files in their needs. With the copy
+       gone, each patch fails to apply, which counts as no catch, and the
+       faults check fails.
+     - medium
+     - The faults are written again against ``rtl/`` in ``tb/faults/``, with
+       their needs on ``tests/cases/``.
+     - sign-off's faults check with the six faults against ``rtl/`` (run R19)
+   * - SR-4
+     - Each DRC draw checks 66 of the 330 windows of the die and favours
+       windows with many wires. Five independent draws would reach only about
+       222 windows even without that weighting, and the sparse windows over
+       the macros and at the die edges seldom come up.
+     - medium
+     - Up to eight more seeds, with the union of the windows judged given as
+       the DRC coverage, or a plain statement where the report does not name
+       the windows.
+     - record of the DRC runs with further seeds (``--seed``), to be run on
+       the hand-off database
+   * - SR-5
+     - A fix that adds a register stage clocks a spare flop from a leaf, and a
+       flop outside the chains leaves the fixed block without full scan in 16
+       chains.
+     - medium
+     - The spare flops are stitched into the 16 chains by location and counted
+       in their balance, on a ``clk`` leaf near their cluster. The
+       specification says how one is moved to a gated leaf.
+     - scan shift simulation through the 16 chains with the spare flops in
+       them
+   * - SR-6
+     - After the leakage-recovery ECO of R14 the worst slew was at FF
+       (287.9 ps, against 286.6 ps at SS), so a bound judged at SS alone
+       passes a database that is over 288 ps at FF.
+     - low
+     - The slew bound of 288 ps after the leakage-recovery ECO holds at SS
+       and at FF.
+     - sign-off's electrical check at both corners, and the ECO's timing
+       reports at SS and FF
+   * - SR-7
+     - The ASAP7 7.5-track libraries hold no 2:1 multiplexer, so a cluster
+       mix that names one cannot be built.
+     - low
+     - An AO22 with an inverter stands for a select.
+     - cluster mix table of the specification (section Spare cells) and the
+       mix item of ``make check-floorplan``

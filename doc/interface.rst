@@ -72,8 +72,8 @@ row 1 pass 1, and so on up to row n-1 pass 2. Each row-pass is
 B = ceil(V/16) beats, and its last beat carries ``lg_last``. Lane i of beat b
 of a row-pass carries token 16b + i, and lanes at or above V are padding,
 which the block scales and sends east but otherwise ignores. Both passes of a
-row must carry the same logits and the same ``lg_pmask``. Release 1.1 checks
-this (see Second-pass check), and release 1.0.1 does not.
+row must carry the same logits and the same ``lg_pmask``, and the block checks
+this through the scaled values (see Second-pass check).
 
 Beats belong to the oldest request whose rows have not all been received. A
 request is present once its descriptor has ended (the beat with ``desc_last``
@@ -96,14 +96,13 @@ sends all its beats east.
 Second-pass check
 -----------------
 
-From release 1.1 the block forms a 32-bit signature of every row-pass from the
-scaled values of its valid tokens in stream order, as the Alcor-SMP
-specification defines in section Row-pass signature. It sets PASS_ERR in a
-request's result when, for any row of the request, the signature of the second
-pass differs from that of the first. The flag belongs to its own request, and
-it never stops the request or changes another field of the result, so a
-request whose signatures are all equal gets the result of release 1.0.1. The
-``sl_`` stream does not change.
+The block forms a 32-bit signature of every row-pass from the scaled values
+of its valid tokens in stream order, as the Alcor-SMP specification defines in
+section Row-pass signature. It sets PASS_ERR in a request's result when, for
+any row of the request, the signature of the second pass differs from that of
+the first. The flag belongs to its own request, and it never stops the request
+or changes another field of the result or the ``sl_`` stream. Release 1.1
+added the check as an ECO, and release 1.0.1 has none and returns bit 31 as 0.
 
 Between passes of equal length, differences that leave every valid scaled
 value the same are never flagged. These include the padding lanes, tokens at
@@ -200,8 +199,8 @@ Bits     Field         Meaning
 28       BONUS         1 when every draft was accepted and token is the bonus sample
 29       DESC_ERR      descriptor error in this request
 30       STREAM_ERR    stream error in any row-pass of this request
-31       PASS_ERR      release 1.1: the two passes of a row of this request have
-                       different signatures. Release 1.0.1: reserved, 0.
+31       PASS_ERR      the two passes of a row of this request have different
+                       signatures
 =======  ============  ==========================================================
 
 The block holds one result at the port and one more in the sampler. While a

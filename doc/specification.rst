@@ -38,9 +38,9 @@ Bins                                   1,024 of 0.25, in 8 banks of 128 x 64 bit
 Candidate buffer                       512 entries, in 2 macros of 256 x 34 bits
 Conflict-free 131,072-token row        at most 24,000 cycles (target),
                                        16,935 cycles in the workload run
-Cells and macros                       100,844 cells synthesised, 99,622 placed,
-                                       10 macros (run R04)
-Core                                   212.22 x 141.48 um (run R04)
+Cells and macros                       101,091 cells synthesised, 928 spare
+                                       cells, 10 macros (run R19)
+Core                                   212.22 x 141.48 um (run R19)
 =====================================  =============================================
 
 The ports, the descriptor and result words, the stream framing, the APB
@@ -100,8 +100,8 @@ for the next row.
 Second pass
 -----------
 
-The second pass carries the same logits and mask as the first, which release
-1.1 checks through the scaled values (see Second-pass check). The kept tokens
+The second pass carries the same logits and mask as the first, which the
+block checks through the scaled values (see Second-pass check). The kept tokens
 are written to the candidate buffer in token order, each as its index and its
 scaled logit, and their weights exp(q - M) are summed into Z_kept. The weight of
 the row's draft token, w_d, is captured if that token is kept. The second pass
@@ -132,11 +132,10 @@ received are zero. A row-pass with a stream error ends at its ``lg_last`` beat.
 The beat count saturates, so beats past the 8,192nd carry no valid token.
 The result carries the error flags.
 
-In release 1.0.1 the second pass is assumed to carry the data of the first,
-and this is not checked. Release 1.1 compares the two passes by their
-signatures and reports a difference in the result (see Second-pass check), but
-it still processes the second pass as received, so the rules of this paragraph
-hold in both releases. A second-pass token whose q exceeds M gets the weight
+The block compares the two passes by their signatures and reports a
+difference in the result (see Second-pass check), but it still processes the
+second pass as received, so the rules of this paragraph hold whether or not
+the passes agree. A second-pass token whose q exceeds M gets the weight
 W(0). A second-pass token that the first pass did not count is kept when its bin is
 above the boundary, but the candidate unit stops writing entries at the 512
 entries of the buffer, so K can exceed the cap in this case but the address
@@ -149,22 +148,21 @@ received.
 Second-pass check
 -----------------
 
-Release 1.1 checks that the second pass of every row carries the scaled values
+The block checks that the second pass of every row carries the scaled values
 of the first. Each row-pass gets a 32-bit signature of the scaled values of its
 valid tokens in stream order, which section Row-pass signature defines. When
 the second pass of a row ends, its signature is compared with that of the
 row's first pass, and PASS_ERR (result bit 31) is set in the request's result
-when the two differ for any row of the request. Release 1.0.1 forms no
-signature, and bit 31 of its results is always 0.
+when the two differ for any row of the request.
 
 PASS_ERR is gathered for each request in the same way as STREAM_ERR. Every row
 counts, the rows after a rejection included, and the flag belongs to its own
 request only. Each of the results held behind a low ``res_ready`` therefore
 carries its own flag, and the next request starts without it. PASS_ERR never
 stops a request. The token, the accepted count and the BONUS flag are computed
-from the beats received as in release 1.0.1, and a request whose signatures are
-all equal gets exactly the result of release 1.0.1. The ``sl_`` stream and its
-latency do not change.
+from the beats received whatever the signatures, so a request whose signatures
+are all equal gets exactly the result that it would get without the check. The
+check does not change the ``sl_`` stream or its latency.
 
 What the check detects depends on the kind of difference, as listed below. The
 probabilities hold for scaled values that are uniformly random.
@@ -492,7 +490,7 @@ accept product is 65 bits (32 x 33) and the walk compares 33-bit sums.
 Row-pass signature
 ------------------
 
-The signature S of a row-pass (release 1.1) is a 32-bit value. It is 0 before
+The signature S of a row-pass is a 32-bit value. It is 0 before
 the first beat, it takes one step for every beat of the row-pass, beats
 without a valid token included, and its value after the beat with
 ``lg_last`` is the signature of the pass. In beat b, q_i is the 16-bit Q8.8
@@ -553,9 +551,9 @@ Module                 Function
 ``smp_egress``         egress FIFO, ``sl_`` and ``res_`` output registers,
                        result counters
 ``smp_bin_queue``      five-entry queue of scaled beats for the binning branch
-``smp_pass_check``     release 1.1: row-pass signature of the beats leaving the
-                       bin queue, first-pass signature held and compared with
-                       the second pass's
+``smp_pass_check``     row-pass signature of the beats leaving the bin queue,
+                       first-pass signature held and compared with the second
+                       pass's
 ``smp_bin_steer``      per-lane bin and EXP_UP lookup, 16-to-8 steering with
                        same-bin merging
 ``smp_bank``           one per bank, read-modify-write with forwarding, clear
@@ -923,9 +921,11 @@ until the next status word arrives.
 Scan
 ----
 
-The design is fully scanned in 16 chains of about equal length, about 625
-flops each for an estimated 10,000 flops. The chains are stitched after
-placement in placement order. Every scan flop is an ``SDFH`` cell, whose only
+The design is fully scanned in 16 chains of equal length within one flop,
+887 or 888 flops each for the 14,087 flops of the design and the 116 spare
+flops in run R19. The chains are stitched after
+placement in placement order, and the spare flops of section Spare cells are
+stitched in with the others. Every scan flop is an ``SDFH`` cell, whose only
 output is QN, so every flop of a chain inverts the shifted data, and the shift
 simulation expects each pattern inverted once per flop. The rules for the
 chains are as follows.
@@ -978,25 +978,30 @@ core area                         (7,300 + 2,997) / 0.54 = about 19,070 um2
 core height, width                sqrt(19,070 / 1.5) = 112.8 um, 169.1 um
 ================================  ===========================================
 
-The synthesised design is about 1.8 times the estimate: 12,999.3 um2 of
-standard cells in the frozen netlist, so the core needs (12,999.3 + 2,997.3) /
-0.54 = 29,623 um2. The row count is rounded up and held at 4 modulo 8, so that
-macros flush with both core edges keep their pins on track, which gives 524
-rows and a core of 212.22 x 141.48 um (30,025 um2, 0.533 at the start). The die
-adds a 2.16 um margin on every side (216.54 x 145.80 um, 31,572 um2 against the
-goal of at most 31,600 um2). The 524 rows hold up to 13,216 um2 of cells at
-0.54, so the netlist has 217 um2 (1.7 %) of margin before the next row step,
-which would give a die of 32,519 um2 and miss the goal. The floorplan script derives the band widths
-from the per-unit areas of the synthesis report, scaled to the netlist's cell
-area, as listed below for run R12.
+The synthesised design is about 1.8 times the estimate. The outline was set
+from the netlist of release 1.0.1, whose 12,999.3 um2 of standard cells need a
+core of (12,999.3 + 2,997.3) / 0.54 = 29,623 um2. The row count is rounded up
+and held at 4 modulo 8, so that macros flush with both core edges keep their
+pins on track, which gives 524 rows and a core of 212.22 x 141.48 um
+(30,025 um2). The die adds a 2.16 um margin on every side (216.54 x 145.80 um,
+31,572 um2 against the goal of at most 31,600 um2). The 524 rows hold up to
+13,216 um2 of cells at 0.54. The next row step would give a die of 32,519 um2
+and miss the goal, so the outline is kept in release 2.0.
+
+The netlist of release 2.0, with the second-pass check, has 101,091 cells of
+13,103.4 um2 and fills the core to (13,103.4 + 2,997.3) / 30,025 = 0.5362
+without spare cells (run R19). The room left up to 0.54 holds the spare cells
+of section Spare cells. The floorplan script derives the band widths from the
+per-unit areas of the synthesis report, scaled to the netlist's cell area, as
+listed below for run R19. The spare cells are not counted in the bands.
 
 ================  ==================  ===================  ======================
 Band              Synthesised area    Density              x range (um)
 ================  ==================  ===================  ======================
-west              2,622.0 um2         0.497                2.16 to 39.42
-centre            4,857.8 um2         0.497                39.42 to 129.11
-east              5,519.5 um2         0.497                129.11 to 214.38
-core (W x H)      12,999.3 um2        0.533                212.22 x 141.48
+west              2,730.6 um2         0.501                2.16 to 40.66
+centre            4,856.2 um2         0.501                40.66 to 129.82
+east              5,516.6 um2         0.501                129.82 to 214.38
+core (W x H)      13,103.4 um2        0.536                212.22 x 141.48
 ================  ==================  ===================  ======================
 
 Bands
@@ -1004,13 +1009,13 @@ Bands
 
 The floorplan follows the data flow from west to east in three bands. Every
 band is sized for the same density, the cell area over the core area that the
-macros and their halos leave free: 12,999.3 / 26,151 = 0.497. A band's width is
+macros and their halos leave free: 13,103.4 / 26,151 = 0.501. A band's width is
 its cells' area at that density, plus the macros it holds, over the core
 height. The bands are therefore not thirds.
 
 * West band. The ``lg_`` and ``desc_`` pins and input registers, the scale
-  lanes in pin order with lane 0 at the south, the bin queue and each lane's
-  bin and EXP_UP lookup.
+  lanes in pin order with lane 0 at the south, the bin queue, the second-pass
+  check beside it and each lane's bin and EXP_UP lookup.
 * Centre band. Four banks along the north edge and four along the south edge,
   with the steering, the merge trees and the E3 register in the channel
   between the two rows.
@@ -1029,7 +1034,7 @@ whole edge remove both causes.
 
 The channel between the bank rows is 141.48 - 2 x 33.6 = 74.3 um tall. Each
 bank row needs 4 x (8 + 8.36 + 1.08) = 69.8 um of width including the pockets
-and halos, so the rows fit in the centre band's 89.7 um.
+and halos, so the rows fit in the centre band's 89.2 um.
 
 The bands size the outline and place the macros. No region or fence holds a
 unit inside its band, so the placer decides where each cell goes. The channel
@@ -1100,6 +1105,156 @@ top of the north bank row. Every bank row therefore has at least one pad of
 each rail over it. Feeding every M9 pin is not used for
 sign-off.
 
+Spare cells
+===========
+
+The block carries a pool of spare cells so that a later fix of the logic can
+be made as a metal-only change, on new metal and via masks over unchanged base
+layers. The spares stand in small clusters of one mix, centred on the points of
+a regular grid over the core.
+
+Cluster mix
+-----------
+
+The mix follows from the fixes that the pool is made for, which are listed
+below with the cells that each uses.
+
+==========================================  ===========================================
+Fix                                         Spare cells used
+==========================================  ===========================================
+wrong or missing term in an enable or a     NAND2, NOR2, AOI21, OAI21, INV
+compare
+inverted condition                          INV, or XOR2 with one input on a tie as a
+                                            controlled inverter
+select between two signals                  AO22 with an INV on one select
+extra compare bit                           XOR2
+long new wire                               BUFx2
+one more register stage on a control bit    SDFHx1, the scan flop of the design
+==========================================  ===========================================
+
+The ASAP7 7.5-track libraries hold no 2:1 multiplexer, so a select is built
+from AO22 and an inverter. Every cluster holds the cells below, all of the LVT
+flavour (``_ASAP7_75t_L``). The inverter, the buffer, NAND2, NOR2 and the scan
+flop are held twice and the other gates once, and each cluster has its own low
+and high tie.
+
+===========  ===========  ==========  ======================================
+Cell         Per cluster  Width (um)  Use
+===========  ===========  ==========  ======================================
+``SDFHx1``   2            1.350       register stage
+``INVx1``    2            0.162       term, inversion, select
+``BUFx2``    2            0.270       long wire
+``NAND2x1``  2            0.324       term
+``NOR2x1``   2            0.324       term
+``AOI21x1``  1            0.432       term
+``OAI21x1``  1            0.432       term
+``AO22x1``   1            0.486       select
+``XOR2x1``   1            0.648       compare bit, controlled inverter
+``TIELOx1``  1            0.162       low tie of the cluster
+``TIEHIx1``  1            0.162       high tie of the cluster
+total        16           7.182       1.939 um2 at the row height of 0.27 um
+===========  ===========  ==========  ======================================
+
+A cluster is laid in two rows, the widest cells first and each to the shorter
+row, with the two ties at the west end. It is 3.67 x 0.54 um.
+
+Grid and pitch
+--------------
+
+The pool takes the room that the outline leaves up to the starting
+utilisation of 0.54 (section Core size), which is
+0.54 x 30,025 - 13,103.4 - 2,997.3 = 112.7 um2 in run R19. The spare cells are
+counted in the starting utilisation. Every regular grid over the core with a
+pitch of at most 25 um in both directions is considered, and a point whose
+cluster would touch a macro's keep-out (its halo of 1.08 um) is left out. The
+grid with the most clusters that fit the room is taken, and of two such grids
+the one with the squarer pitch. The floorplan of run R19 gave the pool below.
+
+======================  ================================================
+Item                    Run R19
+======================  ================================================
+grid                    13 x 6 points, pitch 16.32 x 23.58 um
+clusters                58
+spare cells             928, of them 116 scan flops
+spare area              112.5 um2
+starting utilisation    0.5362 without spares, 0.5400 with spares
+======================  ================================================
+
+The centre channel, which holds the steering and merging, has 16 clusters on
+four grid rows. The two middle rows cross the channel with six clusters each,
+and the rows beside the bank rows have two each, west of banks 0 and 3 in the
+north and west of banks 4 and 7 in the south.
+
+Build rules
+-----------
+
+The clusters are inserted after the power grid and placed as fixed before
+global placement. Every spare instance carries the prefix ``spare_``, and so
+does every net that belongs to the spares: the two tie nets of each cluster
+and the scan input and scan enable nets of the spare flops. A cell is named
+``spare_c<column>_r<row>_<cell>_<index>`` after its grid point (for example
+``spare_c03_r02_nand2_0``), and the ties are ``_tie_lo`` and ``_tie_hi``.
+
+Every spare instance and net is dont-touch from insertion to hand-off. The tie
+repair of global placement (``repair_tie_fanout``) passes over dont-touch
+instances and nets, and buffering, resizing, the timing ECO on the routed
+database and the leakage-recovery ECO leave them alone as well.
+
+The inputs of every gate are tied to the cluster's own ties, and the outputs
+are open. The low tie takes the inverters, the buffers, NAND2 and the data
+inputs of the flops. The high tie takes NOR2, AOI21, OAI21, AO22 and XOR2.
+
+The Vt share and the leakage are reported with and without the spare cells,
+and the RVT floor and the SLVT cap of section Threshold voltage plan are
+judged without them. The leakage-recovery ECO leaves every dont-touch cell out
+of its swaps.
+
+Spare flops in the chains
+-------------------------
+
+Each spare flop is clocked by ``clk`` itself at insertion, so the tree builder
+puts it on a leaf of the ungated tree, nearest to it and balanced with the
+other registers. The spare flops are stitched into the 16 chains by location,
+with the other flops, and counted in the balance of the chains, so the block
+keeps full scan when one of them is used.
+
+odb refuses any connection to a dont-touch instance (ODB-0369). The dont-touch
+of the spare flops is therefore lifted while the scan stage stitches them and
+while the tree builder and its trimming run, and it is set again after each.
+
+The resizer stops with an error (RSZ-3006) when a net that it buffers has a
+dont-touch load, so no spare input sits on a net of the design. Each spare
+flop's scan input is driven by a delay cell of its own (``HB2xp67``, named
+``scan_spare_input_<flop>``), whose output net ``<flop>_si`` belongs to the
+spare and is dont-touch. The delay cell also gives that input the hold margin
+that the resizer cannot repair on a dont-touch net. The two scan enables of a
+cluster are driven by a ``BUFx2`` of their own
+(``scan_spare_enable_c<column>_r<row>``), whose output net is
+``spare_c<column>_r<row>_se``. The scan output QN of each spare flop drives
+the next link of its chain.
+
+Use in a metal-only change
+--------------------------
+
+A spare is brought into use by changing only the metal and via layers. The
+base layers, which hold the cells, their places and the implants, stay as they
+are. The change lifts the dont-touch of each spare that it uses, because odb
+refuses a connection to a dont-touch instance. The steps are as follows.
+
+#. Gate. Each input that the fix needs is cut from its tie net and connected
+   to the new signal, routed on the metal layers, and the output is connected
+   to its loads. Inputs that the fix does not need stay on their tie.
+#. Flop. The data input D is cut from the low tie and connected to the new
+   logic, and QN feeds the new loads as well as the next link of its chain. The
+   chain links (SI, SE and QN) stay, so the block keeps full scan in 16 chains.
+#. Flop behind a clock gate. A spare flop that must stop with a gated unit is
+   moved from its ``clk`` leaf to the nearest leaf net below that gate, and
+   its hold is checked at the new leaf. The shift order does not change, and a
+   gated leaf belongs to ``clk`` and is open in shift mode through ``scan_en``,
+   so the chain still shifts as a chain of one domain.
+#. Sign-off. The changed database is extracted again, and sign-off and the
+   project's own checks are run again on it.
+
 Cycle budget
 ============
 
@@ -1148,7 +1303,7 @@ swaps LVT and SLVT cells to RVT in place where slack allows, until RVT makes up
 at least 30% of the cells, and it repairs hold only where a swap breaks it. The
 three flavours share their footprints, so no wire moves. The share counts
 logic cells, including flops, clock cells and buffers, and excludes taps, fill
-and decap.
+and decap. The spare cells are counted apart, as section Spare cells states.
 
 At SS an RVT cell is about 25% slower than its LVT twin (INVx1 rise delay, 9.9
 ps against 8.0 ps at the smallest load and 23.9 ps against 19.1 ps at the third
@@ -1201,151 +1356,13 @@ reference registers, which sign-off picks in each corner's session of its own.
 Second-pass check ECO
 =====================
 
-Release 1.1 adds the second-pass check (section Second-pass check) to the
-leakage-recovery ECO database of release 1.0.1, the database that was handed
-off, by the all-layer ECO ``eco/pass_check/eco.tcl``. The block has no spare
-cells, so the new logic is new cells in the rows and on every layer, and not a
-metal-only change. The frozen RTL, flow scripts and databases of release 1.0.1
-stay as they are, and make still builds them.
-
-Method
-------
-
-The patched RTL is synthesised by the frozen synthesis script. The netlist
-comparison (``eco/pass_check/cones.py``) finds the cells that the database
-lacks: a register of the new netlist that the database does not have, and the
-fan-in of each of its inputs back to signals that the database already
-carries, which are found by simulating both netlists on the same random
-values. The tie cell that held result bit 31 low is removed, and the new
-result register drives the port in its place. Every other cell of the start
-keeps its master, its place and its connections, except that
-
-* a new register joins the clock leaf of the nearest register of its clock,
-  at most four new sinks a leaf, or, behind one of the three new clock gates,
-  a BUFx16f leaf buffer, the tree's only buffer. A gate's registers are split
-  in halves along the longer side until the centres of each group span at
-  most 24 um (half perimeter; the tree's own leaves span 19 um at the median
-  and 35 um at the 90th percentile), each group has its leaf buffer at its
-  centre, and a BUFx16f trunk beside the gate drives the leaf buffers where
-  there are several. A new gate hangs on the clock input net of the nearest
-  gate of the start whose clock comes from the same root through the tree's
-  buffers (for the three new gates, the clock port: a gate behind the
-  candidate unit's ``clk_cand`` stands nearer two of them, and on its net
-  the new registers would be clocked only while that unit has work). BUFx16f
-  delay buffers below the new gate bring the mean clock arrival of its
-  registers at FF to within 6 ps of the start registers' mean, since the
-  start's gates reach their registers through three buffer levels;
-* a new register's scan enable joins the net of the nearest scan flop of the
-  start, at most four to a net, or a BUFx4 of its own on the net above it;
-* the chains gain the new registers so that they stay 16 and within one flop
-  of each other's length. Each chain's new registers form one segment,
-  spliced in where it adds the least wire, between a BUFx2 beside the stage
-  before it and a BUFx2 beside the stage after it;
-* a net of the start that the new cells read gains their input pins, or, where
-  its driver's setup slack at SS is under 60 ps, its slew over 150 ps or it
-  drives more than two new pins, a BUFx2 beside its driver that feeds them.
-
-New cells are placed at the mean position of the cells they connect to and
-legalised with every cell of the start locked. The repair works only on the
-new nets, with every cell of the start and every net that feeds a cell of the
-start held: slew and capacitance to 10 % of margin, setup at SS, and hold to
-the 7 ps of section Timing margins at FF. A scan input of the start that a
-segment ends on is repaired by giving the segment's end buffer a slower hold
-cell. The session times the functional SDC with ``scan_en`` free and
-``scan_mode`` held at 0, as sign-off's functional mode does, so that the scan
-input paths are repaired with the functional ones. Each net whose pins
-changed loses its wires and is routed globally again, the rows are filled,
-and the detailed router routes those nets among the wires of the start.
-
-The router computes pin access afresh and splits its wires at the lines of
-the global-route grid, where the windows of its passes begin and end. A wire
-of the start that ends on such a line inside a pin's M2 shape, with the pin's
-access point beyond the line, stops it with DRT-1231 when a window edge falls
-on that line (a net the ECO did not touch). Before each detailed route, the
-wires of every such net (``eco/pass_check/planar_nets.py``: 60 nets of the
-start) are removed, so that they are routed again from their global routes,
-and a run that still stops on DRT-1231 adds the net it names to a list whose
-wires the next run removes (``eco/pass_check/drt_retry.tcl``; make tries three
-runs).
-
-The edit balances the clock branches and repairs hold on parasitics estimated
-from the placement, which the routes can change by tens of picoseconds where a
-new clock net is short and the start's wires crowd it. A hold ECO therefore
-runs on the routed database (``eco/pass_check/hold.tcl``, then
-``eco/pass_check/hold_route.tcl``), on its extracted parasitics and with the
-edit's constraints:
-
-* a new gate's branch whose registers' mean clock arrival at FF is later than
-  the start registers' mean by more than half a delay buffer (6 ps) loses
-  delay buffers, the last of the chain first, until it is within that;
-* each endpoint under the 7 ps hold margin at SS or FF is mended: a new
-  buffer that drives that pin alone takes the next slower hold cell, and
-  otherwise HB hold cells go in front of the pin, at most three in series,
-  each as slow as the endpoint's setup slack allows while it stays above
-  5 ps, and only where that slack is at least 25 ps. A miss between two cells
-  of the start is mended the same way, with hold cells only, since the
-  frozen logic allows buffers and no cell of the start is resized; a miss at
-  an output port is listed in the stage's report and left.
-
-The hold cells are legalised with every other cell locked, the changed nets
-lose their wires and are routed globally, the rows are filled again, and the
-detailed route runs in a session of its own, as the router needs most of the
-machine's memory. The stage's database, ``8_pass_final``, is the one that is
-handed off and signed off.
-
-Frozen design and bounds
-------------------------
-
-The ECO's sign-off configuration (``signoff/alcor_smp_pass.toml``) keeps the
-limits of the block and compares the ECO database with its start. It keeps
-the logic, the placement and the clock tree of the start outside the new
-logic, which is named under ``frozen.except``, and the ports, their pins, pin
-order and the outline. Its goals bound what the method changes:
-
-===============  =====  ===================================================
-Figure           Bound  Derivation
-===============  =====  ===================================================
-cells added      1,042  under 1 % of the 104,247 cells of the start, the
-                        requirement on an ECO of this kind. The method adds
-                        663 cells of logic, a leaf buffer for each group of
-                        new registers and a trunk for each gate with several
-                        (18 in all in R17), at most 24 delay
-                        buffers (8 a gate), 32 scan buffers, at most 27
-                        scan-enable buffers (one for each four new registers)
-                        and at most 220 read buffers, and the repair and the
-                        hold ECO add the rest; the bound holds them all.
-cells removed    1      the tie cell of result bit 31. Fill is not counted.
-cells resized    0      every cell of the start is held during the repair.
-cells moved      0      every cell of the start is locked during legalising.
-nets rerouted    2,600  the nets whose wires differ between the start and
-                        the ECO database, the ECO's own new nets included
-                        (R16 counted 1,795 with 815 cells added; the first
-                        bound, 1,500, counted only nets of the start): one
-                        new net for each added cell (1,042); the nets of the
-                        start that gain or lose a pin: at most 297 fan-in
-                        signals, 30 clock nets (leaves at four new sinks
-                        each and the three gates' inputs), 34 scan-enable
-                        nets, 16 scan links and the port net, 378 in all;
-                        the 60 nets whose wire ends on a grid line inside an
-                        M2 pin, which are routed afresh; and at most one
-                        more net of the start for each added cell, which the
-                        router may move to reach the new pins (1,042);
-                        2,522, rounded up.
-===============  =====  ===================================================
-
-``frozen.except`` names the new registers (those of ``smp_pass_check`` and
-the three of the flag's path in ``smp_ctrl``, ``smp_sampler`` and
-``smp_egress``), the cells and nets that the ECO names with the
-``pass_check`` prefix, the removed tie cell and the port ``res_data[31]``,
-and the 16 registers of the start whose scan input now comes from a new
-segment. Those 16 are the stages that the splice chooses; a change of the
-method that chooses others fails the frozen check until the list is written
-again from the ECO's report (``8_1_pass_edit.txt``, one line a chain).
-
-The Vt mix, the timing margins of section Timing margins and the slew and
-capacitance margins of release 1.0.1 hold for the ECO database as for the
-leakage-recovery ECO database. New cells are LVT or SLVT, as synthesis and
-repair choose them, so the RVT share falls by about 0.3 points, from 32.0 %.
+Release 1.1 built the second-pass check as an all-layer ECO on the
+leakage-recovery ECO database of release 1.0.1, because that block had no
+spare cells, and it is rebuilt from its own commit, d1307c6. Release 1.0.1 is
+rebuilt from commit aca9795, forms no signature and always returns bit 31 of
+its results as 0. Release 2.0 is a new base-layer revision that has the check
+in its RTL and the spare cells of section Spare cells, and the flow builds it
+from synthesis on.
 
 Verification
 ============
@@ -1377,9 +1394,9 @@ core_reset        core reset in mid-traffic, transfers in the first ready cycle
 apb_reset         APB reset in mid-traffic, access in the first cycle after it
 ================  ===============================================================
 
-The cases of release 1.1 join these runs, because the bench has at most
-twelve runs. Each is built as a clean request whose second passes are then
-changed, and the model gives its expected result. They are listed below by run
+The cases of the second-pass check join these runs, because the bench has at
+most twelve runs. Each is built as a clean request whose second passes are
+then changed, and the model gives its expected result. They are listed below by run
 and descriptor tag.
 
 ============  ============  ==================================================
@@ -1414,15 +1431,15 @@ buffer_reuse  0x51          the middle one of three requests held behind
 ============  ============  ==================================================
 
 The existing cases of the errors run keep their stimulus. Three of them have
-second passes of another length than their first, and in release 1.1 their
+second passes of another length than their first, and with the check their
 expected results gain PASS_ERR. They are listed below together with the four
 cases at the limits of the check, each with the result that release 1.0.1
-gives for the same stimulus. Every other expected result of release 1.0.1 is
-unchanged, except that of request 0x51 of the buffer_reuse run, whose second
-pass now differs (0x1510006A becomes 0x9510006B).
+gives for the same stimulus. Every other expected result is that of release
+1.0.1, except that of request 0x51 of the buffer_reuse run, whose second pass
+now differs (0x1510006A becomes 0x9510006B).
 
 ====  ===============================  ====================================  ==========  ==========
-Tag   Case                             Signature comparison                  1.0.1       1.1
+Tag   Case                             Signature comparison                  1.0.1       1.1, 2.0
 ====  ===============================  ====================================  ==========  ==========
 0xE2  first pass ends one beat early   the second pass has one more beat,    0x5E2000BD  0xDE2000BD
                                        with the valid tokens 496 to 499
@@ -1441,3 +1458,48 @@ Tag   Case                             Signature comparison                  1.0
       at token 16                      signatures are 0x00000005 and
                                        0x00000006
 ====  ===============================  ====================================  ==========  ==========
+
+Faults
+------
+
+Six faults of the second-pass check stand in ``tb/faults/``, each a patch
+against ``rtl/``. Sign-off's faults check plants each in a copy of the
+project, where the bench run named below must fail, and each entry of the
+sign-off configuration names the case files of ``tests/cases/`` that it
+needs. The faults are listed below.
+
+==================================  ==============================================  ==============
+Patch                               Fault                                           Run that fails
+==================================  ==============================================  ==============
+``flag_last_row``                   PASS_ERR taken from the request's last row      multirow
+                                    only
+``lane_left_out``                   lane 15 left out of the signature               errors
+``flag_cleared_early``              the row's flag cleared one cycle before the     errors
+                                    sampler takes it
+``first_signature_not_held``        the first pass's signature not held through     workload
+                                    the second pass
+``flag_leaks``                      the flag never cleared at a request's first     reject
+                                    row, so it leaks into the next requests
+``flag_cleared_while_held``         the flag cleared when the result is offered,    buffer_reuse
+                                    so a result behind a held one loses it
+==================================  ==============================================  ==============
+
+RTL comparison
+--------------
+
+``make logic-check`` runs sign-off's logic checks (design, bench, gate-level
+simulation, equivalence, RTL comparison and structure) on the synthesised
+netlist, in a database without layout, before the floorplan. Synthesis merges
+the register ``u_scan.u_weight.eo_q[22]`` into ``eo_q[21]``, because bits 22
+and 21 of the EO table are equal in all 64 entries, so the two registers have
+the same next state. In run R19 the RTL comparison found ``eo_q[22]``
+unpaired and failed the 25 registers whose next state reads it
+(``part_q[142]`` to ``part_q[166]`` of the same unit). The register is listed
+under ``[[retimed]]`` in the block's sign-off configuration, with that reason,
+and the comparison then passed (7 of 7 items). It is not a full proof, because
+857 of its 44,367 compare points rest on 20,000 random cycles.
+
+The read of the written RTL by Yosys's own Verilog parser fails at line 185
+of ``rtl/smp_weight.sv``, a function that returns a sum of concatenations, in
+every run of the comparison, also in the passing run of release 1.0.1. That
+read did not make the comparison fail.

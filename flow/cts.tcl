@@ -65,7 +65,8 @@ detailed_placement
 
 # The tree builder moves every sink onto a leaf buffer, so the spare flops
 # are freed from dont-touch until the tree and its trimming are done. They
-# sit on clk itself, so each lands on a leaf of the ungated tree.
+# sit on clk itself, so each lands on a leaf of the ungated tree. odb refuses
+# connections to dont-touch cells (ODB-0369).
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -188,7 +189,10 @@ detailed_placement
 # register, unless a register below that buffer would fall under the floor.
 # The floor is 30 ps under the register mean of the built tree, so a port
 # register keeps 10 ps of its 40 ps window for routing and the mean's shift.
-set late_arrival 388
+# A register is late 20 ps over that mean. The bound was 388 ps for a mean
+# of 368 ps until R19, whose tree came out 26 ps later on average, so that
+# 8,400 registers counted as late and the trimming did next to nothing.
+set late_depth   20
 set long_wire    10
 set floor_depth  30
 set trim_rounds  10
@@ -249,7 +253,8 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         set total [expr {$total + $arrival($name)}]
     }
     if {$round == 0} {
-        set floor [expr {$total / [llength $register_pins] - $floor_depth}]
+        set floor        [expr {$total / [llength $register_pins] - $floor_depth}]
+        set late_arrival [expr {$total / [llength $register_pins] + $late_depth}]
     }
 
     set late {}
@@ -303,7 +308,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         }
     }
     if {$moves > 0} {
-        puts "cts: round $round, [llength $late] registers over $late_arrival ps, $moves moved to a nearer leaf buffer"
+        puts [format "cts: round %d, %d registers over %.1f ps, %d moved to a nearer leaf buffer" $round [llength $late] $late_arrival $moves]
         incr moved $moves
         continue
     }
@@ -348,7 +353,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
             }
         }
     }
-    puts [format "cts: round %d, %d registers over %d ps, floor %.1f ps, %d delay buffers removed" \
+    puts [format "cts: round %d, %d registers over %.1f ps, floor %.1f ps, %d delay buffers removed" \
         $round [llength $late] $late_arrival $floor [llength $chosen]]
     if {[llength $chosen] == 0} break
 
