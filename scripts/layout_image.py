@@ -81,10 +81,9 @@ for members in clusters.values():
     box = db.Box()
     for x, y, master in members:
         cell = layout.cell(master)
-        width = cell.bbox().width() if cell is not None else 0
-        height = cell.bbox().height() if cell is not None else 0
+        size = cell.bbox() if cell is not None else db.Box()
         left, bottom = int(round(x * scale)), int(round(y * scale))
-        box += db.Box(left, bottom, left + width, bottom + height)
+        box += db.Box(left, bottom, left + size.width(), bottom + size.height())
     top.shapes(spare_layer).insert(box.enlarged(int(round(1.5 / layout.dbu))))
 
 # ----------------------------------------------------------------------------
@@ -127,6 +126,17 @@ for layer_index in layout.layer_indexes():
     props.dither_pattern = dither
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-view.save_image(png_path, width, height)
+# The view is held to the die, since zoom_fit also takes in the pin labels.
+die = None
+with open(def_path) as lines:
+    for line in lines:
+        if line.startswith("DIEAREA"):
+            numbers = [int(word) for word in line.replace("(", " ").replace(")", " ").split()[1:-1]]
+            die = db.DBox(numbers[0] / units, numbers[1] / units, numbers[2] / units, numbers[3] / units)
+            break
+if die is None:
+    view.zoom_fit()
+else:
+    view.zoom_box(die.enlarged(1.0, 1.0))
+view.save_image_with_options(png_path, width, height, 0, 0, 0, die.enlarged(1.0, 1.0) if die else db.DBox(), False)
 print(f"wrote {png_path}")
