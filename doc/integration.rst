@@ -430,26 +430,25 @@ netlist. In functional use both ``scan_en`` and ``scan_mode`` are tied to 0.
 Hand-off views
 ==============
 
-The Makefile builds the views below from release 1.1's database,
-``build/alcor_smp/8_pass_final.*`` (``make pass-check-views``). They are not
-committed, and they are the released views. Release 1.0.1's views are built
-the same way from its leakage-recovery ECO database (``make eco-views``,
-``7_eco.*``).
+The Makefile builds the views below from the leakage-recovery ECO database,
+``build/alcor_smp/7_eco.*`` (``make eco-views``). They are not committed, and
+those of the release commit are the released views. Release 1.1's views are
+built from its own commit, d1307c6 (``make pass-check-views``).
 
 ===========  ================================================================
 View         Content
 ===========  ================================================================
-GDS          the layout of the block (``8_pass_final.gds``)
+GDS          the layout of the block (``7_eco.gds``)
 LEF          the abstract with pins, the M1 to M9 obstruction and the M9
-             supply straps (``8_pass_final.lef``)
+             supply straps (``7_eco.lef``)
 Liberty      one timing model at each of SS (0.63 V, 100 C), TT (0.70 V,
-             25 C) and FF (0.77 V, 0 C) (``8_pass_final_ss.lib`` and so on)
+             25 C) and FF (0.77 V, 0 C) (``7_eco_ss.lib`` and so on)
 netlist      the final Verilog netlist, with the macros as black boxes
-             (``8_pass_final.v``)
+             (``7_eco.v``)
 SPEF         the extracted parasitics at each of SS, TT and FF
-             (``8_pass_final_ss.spef`` and so on)
+             (``7_eco_ss.spef`` and so on)
 SDC          the constraints of the ``func`` and ``shift`` modes
-             (``8_pass_final_func.sdc``, ``8_pass_final_shift.sdc``)
+             (``7_eco_func.sdc``, ``7_eco_shift.sdc``)
 ===========  ================================================================
 
 Each Liberty view is written in a session that loads its corner alone,
@@ -459,8 +458,8 @@ extraction rules, so the three SPEF files carry the same RC. The macros have
 typical-only timing views, which every corner reads with a 10 % derate, so
 paths through a macro are estimates at SS and FF. The same views serve all
 eight instances, and the timing reports at each corner and the Vt-share
-report of the database are handed over with them (``make
-pass-check-timing``, ``make pass-check-vt``).
+report of the database are handed over with them (``make eco-timing``,
+``make eco-vt``).
 
 Not checked
 ===========
