@@ -49,9 +49,19 @@ done
 # Findings
 # ----------------------------------------------------------------------------
 
-# check_setup writes nothing when every endpoint is constrained.
+# check_setup writes nothing when every endpoint is constrained. Before the
+# scan stage the spare flops' scan input and enable are open, which it
+# reports as unconstrained endpoints. Those alone are taken, and only when
+# the count in the warning equals the pins listed.
+spare_pin='^  spare_c[0-9]+_r[0-9]+_sdfh_[0-9]+/(SI|SE)$'
 for file in "${setup_reports[@]}"; do
-    if [ -s "$file" ]; then
+    [ -s "$file" ] || continue
+    others=$(grep -v -E "$spare_pin" "$file" | grep -v -E '^Warning: There are [0-9]+ unconstrained endpoints\.$')
+    listed=$(grep -c -E "$spare_pin" "$file")
+    stated=$(sed -n -E 's/^Warning: There are ([0-9]+) unconstrained endpoints\.$/\1/p' "$file")
+    if [ -z "$others" ] && [ -n "$stated" ] && [ "$stated" = "$listed" ]; then
+        echo "note: $file lists $listed open scan pins of spare flops, which the scan stage connects"
+    else
         echo "FAIL check_setup in $file:"
         sed 's/^/  /' "$file"
         status=1
