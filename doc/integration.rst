@@ -76,6 +76,18 @@ equivalence with the synthesised patched netlist and the gate-level
 simulation among them. Release 1.0.1 (commit aca9795) is the last signed-off
 release, and its databases give SIGNOFF PASS again in R18.
 
+Release 2.0 is the next base-layer revision. The second-pass check is in the
+RTL (frozen at commit 150eb66), and 58 clusters of spare cells (928 cells, 116
+of them scan flops in the chains) are placed for later metal-only fixes
+(Alcor-SMP specification, Spare cells). The outline, the pins and their order,
+the grid and the bump positions are those of release 1.0.1, so the block's
+footprint on the chip does not change. A later metal-only fix changes the
+block's metal and via masks and leaves its base layers as they are. Every spare
+instance and net carries the prefix ``spare_``, and the spare flops shift with
+their chains, so the pattern tool takes them from the hand-off netlist like
+any flop. Release 2.0's first layout is run R19 (``runs/r19_release_20.rst``);
+it is not signed off yet, and its figures are given in that record.
+
 The worst slacks of the databases, over registers and ports, are listed
 below in ps. No endpoint of any of them fails.
 
