@@ -52,6 +52,16 @@ R17   41a61dc  pass ECO grt  +5.8    n/a      -44.4       n/a          n/a     8
 R17   41a61dc  pass route    +3.7    n/a      -3.1        n/a          0       six passes, 65 min
 R17   41a61dc  pass hold     +4.99   0        +7.02 (FF)  n/a          0       830 cells added
 R18   d1307c6  sign-off      +4.99   0        +7.02 (FF)  n/a          0       PASS, PASS, OPEN
+R19   150eb66  synthesis     n/a     n/a      n/a         n/a          n/a     101,091 cells
+R19   7d03aa1  placement     +26.4   0        -13.7       n/a          n/a     13,140 um2, 928 spares
+R19   7d03aa1  clock tree    -120.9  -7,946   +7.2        n/a          n/a     spares on the tree
+R19   7d03aa1  global route  -58.9   -75.9    +5.0        0            n/a     first tree
+R19   a86218b  clock tree    -116.8  -7,320   +7.2        n/a          n/a     trim bound at mean + 20
+R19   a86218b  global route  +5.0    0        +5.0        0            n/a     27.2 % usage
+R19   a86218b  detail route  +3.4    0        +3.3        n/a          0       seven passes, 82 min
+R19   a86218b  route ECO     +3.4    0        +4.8 (FF)   n/a          0       64 hold, 16 slew cells
+R19   a86218b  leakage ECO   +3.8    0        +4.82 (FF)  n/a          n/a     RVT 32.0 %, no spare
+R19   a86218b  sign-off      +3.4    0        +4.82 (FF)  n/a          0       FAIL clocks (slew)
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -70,6 +80,9 @@ database (both corners, extracted), and its hold row the ECO's timing reports of
 R17, the same ECO with its new clock gates on a gate of their clock's root and its own leaf buffers, routed and
 hold-repaired again and signed off (one ``tool:`` item open), is in ``r17_pass_clock.rst``; its rows are read as
 R16's, and its RTL column gives the commit of the ECO's scripts.
+R19, release 2.0's first layout (second-pass check in the RTL, spare cells), is in
+``r19_release_20.rst``; its second clock tree (spare flops off the tree builder) was dropped and has no
+row, and its RTL column gives the commit of the flow scripts from placement on.
 R18, release 1.1's ``make signoff`` of the three databases in the same build, is in
 ``r18_release_11.rst``; its row gives the sign-off run of the second-pass check ECO database and the
 verdicts of the three runs (closed, leakage-recovery ECO, second-pass check ECO, one ``tool:`` item open). Slack at the clock tree and global

@@ -139,3 +139,63 @@ the map in ``runs/r19_congestion.png``). M2 and M3 carry 3.9 % more guides in
 the west band, 0.7 % more in the centre and 2.6 % more in the east, and the
 densest bins are at the west edge of the east band (x 144 to 159 um, y 26 to
 51 um) in both layouts.
+
+Routing and the route ECO
+-------------------------
+
+The detailed route ended with 0 violations after its passes (24,066 after
+the first, 2,737, 1,632, 28, 2, 2 and 0, seven passes), in 4,944 s at 12 threads and about
+35 GB. On its extracted routes the flow saw +3.4 ps of setup and +3.3 ps of
+hold. The route ECO added or resized 80 cells (16 slew buffers in 9 nets, 64
+hold buffers), removed the wires of 72 nets and routed them again with 0
+violations, in 2,351 s. After it the flow reads +3.4 ps of setup and +4.8 ps
+of hold: one scan hop at FF, ``u_steer.s1_exp[345]`` to
+``u_steer.s1_exp[290]/SI``, whose capture clock is 31 ps later than its
+launch, ends under the 7 ps that the ECO repairs to. The ECO repairs hold
+before its incremental route, and does not look again after it.
+
+Leakage recovery
+----------------
+
+The leakage-recovery ECO swapped 33,670 cells to RVT in one batch with none
+backed out, and left the 928 dont-touch spares out::
+
+    eco: after: RVT 33670 (32.0 %), LVT 65103 (61.9 %), SLVT 6445 (6.1 %) of 105218 cells
+    eco: after: ss/setup 3.8, ss/hold 25.26, ff/setup 269.8, ff/hold 4.82
+    eco: after: slew margin 10.3 %, capacitance margin 43.5 %
+
+Sign-off
+--------
+
+``make -j 3 signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` in the build of
+R19 gave SIGNOFF FAIL for the closed database, 28 checks passed and one
+failed::
+
+    FAIL  clocks       14 of 16 items passed, 1042 s
+            fail slew/func/TT: 89.578 ps (at most 60), g_lane[4].u_lane.q[0]$_DFF_P_/CLK; 1 of 14204 pins over
+            fail slew/shift/TT: 89.578 ps (at most 60), g_lane[4].u_lane.q[0]$_DFF_P_/CLK; 1 of 14204 pins over
+
+The register hangs on ``clknet_2_2_0_g_lane[0].u_lane.clk``, a trunk net of
+the lane clock that drives seven leaf buffers, 47 um from its driver. The
+clock stage's trim hands the sinks of each delay buffer that it removes to
+that buffer's input net, and with the bound at the tree's mean it removed
+eight buffers, one of them, as read from the net, above this register. The
+trim is to keep a register's clock wire short when it removes a buffer.
+
+=====================  =============================================
+Figure                 R19 sign-off (closed database)
+=====================  =============================================
+setup                  +3.4 ps SS, +198.5 ps TT, +269.5 ps FF
+hold                   +21.8 ps SS, +11.7 ps TT, +4.82 ps FF
+shift                  setup +750.2 ps SS, hold as func
+slew, capacitance      287 ps SS, 280 ps FF; 13.5 fF
+port-register skew     35.3 ps SS, 33.5 ps TT, 33.4 ps FF
+IR drop                1.52 % VDD, 1.30 % VSS
+power                  83.8 mW at TT on the workload run
+cells                  101,081 synthesised, 106,146 placed
+DRC, LVS, routing      0 violations (66 of 330 windows), clean
+=====================  =============================================
+
+The record check was not applicable: the run wrote its figures with
+``--record``, and since the database fails a check they were not committed;
+``runs/signoff.csv`` still holds release 1.0.1's figures.
