@@ -199,3 +199,12 @@ DRC, LVS, routing      0 violations (66 of 330 windows), clean
 The record check was not applicable: the run wrote its figures with
 ``--record``, and since the database fails a check they were not committed;
 ``runs/signoff.csv`` still holds release 1.0.1's figures.
+
+The leakage-recovery ECO database gave SIGNOFF FAIL on the same pin and
+nothing else: 28 checks passed, frozen 25 of 25 (no cell added, removed or
+moved, no wire changed), setup +3.8 ps at SS, hold +4.82 ps at FF, worst
+slew 287 ps at SS and 279.5 ps at FF, capacitance 12.2 fF, IR drop 1.51 %,
+83.4 mW. The own clock report on placement estimates gives the latest
+``clk`` register at 434.9 ps, over the specification's 400 ps, with 73.2 ps
+of skew; the Vt report gives RVT 32.0 % and SLVT 6.1 % of the 105,218 cells
+without spares (31.7 % with the 928 spares counted).

@@ -25,8 +25,8 @@ the sign-off of its closed database ("R19 sign-off") and of its leakage-recovery
 |---|---|---|---|
 | Core clock, setup at SS | 1.0 GHz, slack at least 0 | +3.4 ps (TT +198.5, FF +269.5), R19 sign-off; +3.8 ps, R19 ECO | +3.1 ps (TT +172.5, FF +264.0) |
 | Hold at FF, `func` and `shift` | at least +6.0 ps (integration notes) | **+4.82 ps, missed** (one scan hop), in both databases, R19 | +6.98 closed, +6.99 ECO database |
-| Slew after the leakage ECO, SS and FF | at most 288 ps (10 % inside 320) | 287 ps at SS, 280 ps at FF before the ECO (R19 sign-off); the ECO keeps a 10.3 % margin at both corners, R19 ECO | 286.6 SS, 287.9 FF |
-| Capacitance | 10 % inside 23.04 fF | 13.5 fF, R19 sign-off | 11.8 fF |
+| Slew after the leakage ECO, SS and FF | at most 288 ps (10 % inside 320) | 287 ps at SS, 279.5 ps at FF, R19 ECO sign-off | 286.6 SS, 287.9 FF |
+| Capacitance | 10 % inside 23.04 fF | 12.2 fF at SS, R19 ECO sign-off | 11.8 fF |
 | Vt mix after recovery, without spares | RVT at least 30 %, SLVT at most 28 % | RVT 32.0 %, LVT 61.9 %, SLVT 6.1 % of 105,218 cells (33,670 swaps), R19 ECO | RVT 32.0 %, SLVT 5.8 % |
 | Cells at synthesis | 100,000 planned (locked), 1.5 times allowed | 101,081 (95,811 logic) by sign-off's count, `size` passes; 106,146 placed, R19 sign-off | 100,441 |
 | Spare cells (specification) | clusters on a grid of at most 25 um | 58 clusters of 16 cells, 928 cells, 13 x 6 grid at 16.32 x 23.58 um, R19 | none |
@@ -40,6 +40,7 @@ the sign-off of its closed database ("R19 sign-off") and of its leakage-recovery
 | Coverage, mutants | 90 %; 26 of 30, 14 of 20 | 100 % lines, 99.4 % branches; 28 of 30, 18 of 20; faults 6 of 6, R19 | same coverage and mutants |
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass before layout, on the placed, scan-stitched database and on the routed one, R19 | all pass |
 | Clock pins | slew at most 60 ps (specification) | **89.6 ps at TT on one register, missed**, R19 sign-off | 42.9 ps (R18) |
+| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 434.9 ps, missed**; skew 73.2 ps (own clock report), R19 | 387.0, 48.9 ps (R13) |
 | DRC, LVS, routing | clean | DRC 0 on 66 of 330 windows, LVS and routing clean, R19 sign-off | clean on 66 of 330 windows |
 
 ## Status
@@ -50,9 +51,11 @@ The RTL comparison first failed on the new RTL: synthesis merges `u_scan.u_weigh
 the comparison found no partner for it, so the register is listed under `[[retimed]]` (specification,
 Verification). It was the project's to fix, and no `tool:` row is left.
 
-Open for release 2.0, both in `signoff/pending` with their cause and the fix to make: the clock-pin slew of
-`g_lane[4].u_lane.q[0]`, which the clock stage's trim left on a trunk net, and the hold margin at FF on one scan
-hop, which the route ECO's incremental route took under 6 ps. After them come a sign-off of the rebuilt
+Open for release 2.0, each in `signoff/pending` with its cause and the fix to make: the clock-pin slew of
+`g_lane[4].u_lane.q[0]`, which the clock stage's trim left on a trunk net, the hold margin at FF on one scan
+hop, which the route ECO's incremental route took under 6 ps, and the clock insertion of 434.9 ps. Both
+sign-off runs of R19 are SIGNOFF FAIL on `clocks` alone (28 passed each; the ECO database's frozen check 25 of
+25). After them come a sign-off of the rebuilt
 databases that records their figures in `runs/signoff.csv` (it still holds release 1.0.1's), one `make signoff`
 of the release commit from a clean checkout with an empty build folder, and the DRC seeds on the hand-off
 database. Releases 1.0.1 and 1.1 are rebuilt from their own commits:
