@@ -208,3 +208,10 @@ slew 287 ps at SS and 279.5 ps at FF, capacitance 12.2 fF, IR drop 1.51 %,
 ``clk`` register at 434.9 ps, over the specification's 400 ps, with 73.2 ps
 of skew; the Vt report gives RVT 32.0 % and SLVT 6.1 % of the 105,218 cells
 without spares (31.7 % with the 928 spares counted).
+
+Own checks of the make: scan shift, both Vt reports, leakage, floorplan, four-state reset, crossings and east
+latency pass; the clock report fails on insertion (above); the floorplan check on the ECO database
+(``floorplan_eco``, new in this release) passes every spare item (928 cells fixed and dont-touch, 290 spare
+nets dont-touch, none in a keep-out, prefix clean) and then stops in its signal-layer item, which calls
+``getShapes`` on a routed net's wire, a method that this OpenROAD's odb does not have. The make ends with
+``SIGN-OFF TARGET FAIL: signoff signoff_eco clock_report floorplan_eco``.
