@@ -53,7 +53,8 @@ Verification). It was the project's to fix, and no `tool:` row is left.
 
 Open for release 2.0, each in `signoff/pending` with its cause and the fix to make: the clock-pin slew of
 `g_lane[4].u_lane.q[0]`, which the clock stage's trim left on a trunk net, the hold margin at FF on one scan
-hop, which the route ECO's incremental route took under 6 ps, and the clock insertion of 434.9 ps. Both
+hop, which the route ECO's incremental route took under 6 ps, the clock insertion of 434.9 ps, and the
+floorplan check on the ECO database, which passes its spare items and then stops on routed wires. Both
 sign-off runs of R19 are SIGNOFF FAIL on `clocks` alone (28 passed each; the ECO database's frozen check 25 of
 25). After them come a sign-off of the rebuilt
 databases that records their figures in `runs/signoff.csv` (it still holds release 1.0.1's), one `make signoff`
