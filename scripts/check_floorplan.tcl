@@ -444,18 +444,41 @@ judge spare_prefix [expr {$spare_count > 0 && [llength $misnamed] == 0}] \
 # ----------------------------------------------------------------------------
 
 # Signals stay on M1 to M7, and only the supplies reach M8 and M9.
+# This OpenROAD's dbWire has no shape list, so each routed wire is read
+# with the wire decoder: a path, point or rectangle is on the decoder's
+# present layer, and a via reaches both of its layers.
 set top_signal [lsearch $layer_order M7]
 set high_signal 0
+set high_nets   {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set level [lsearch $layer_order [[$shape getTechLayer] getName]]
-        if {$level > $top_signal} {
-            incr high_signal
+    $decoder begin $wire
+    set high 0
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode == $odb::dbWireDecoder_ITERM || $opcode == $odb::dbWireDecoder_BTERM || $opcode == $odb::dbWireDecoder_RULE} continue
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via    [$decoder getTechVia]
+            set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set via    [$decoder getVia]
+            set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        } else {
+            set layers [list [[$decoder getLayer] getName]]
         }
+        foreach layer $layers {
+            if {[lsearch $layer_order $layer] > $top_signal} {
+                incr high
+            }
+        }
+    }
+    if {$high > 0} {
+        incr high_signal $high
+        lappend high_nets [$net getName]
     }
 }
 set supply_high 0
@@ -470,7 +493,7 @@ foreach net [$block getNets] {
         }
     }
 }
-judge signal_layers [expr {$high_signal == 0 && [llength $wrong_layer] == 0}] "$high_signal signal shapes above M7"
+judge signal_layers [expr {$high_signal == 0 && [llength $wrong_layer] == 0}] "$high_signal signal wire steps above M7 on [llength $high_nets] nets [lrange $high_nets 0 3]"
 judge supply_layers [expr {$supply_high > 0}] "$supply_high supply shapes on M8 and M9"
 
 puts "$passed passed, $failed failed, $not_judged not judged"
