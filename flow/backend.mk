@@ -48,8 +48,12 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamps,flow/route.tcl)
 # only the nets that the repair touches are routed again.
 route-eco: $(BUILD_DIR)/5_2_route_eco.odb
 
-$(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl)
-	$(call run,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_eco.tcl,5_2_route_eco)
+# Round 2 takes the hold endpoints that round 1's route leaves under the floor.
+$(BUILD_DIR)/5_2_1_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl)
+	$(call run,ROUTE_ECO_ROUND=1 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_eco.tcl,5_2_1_route_eco)
+
+$(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_2_1_route_eco.odb $(call stamps,flow/route_eco.tcl)
+	$(call run,ROUTE_ECO_ROUND=2 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_eco.tcl,5_2_route_eco)
 
 # ----------------------------------------------------------------------------
 # Final database and GDS

@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $gates unit clock gates set to [$gate_master getName]"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -197,6 +198,32 @@ set long_wire    10
 set floor_depth  30
 set trim_rounds  10
 
+# A removed buffer's sinks join the net above it, and a long wire there
+# slows their clock edge, as the register on a trunk net below shows. A
+# buffer stays where any of its sinks would lie further than this, in um,
+# from the driver above it.
+set trim_reach   20
+
+# Largest Manhattan distance, in um, from the driver of net to the sinks of
+# the buffer output that iterm is
+proc trim_reach {iterm net} {
+    set above [net_driver $net]
+    if {$above eq ""} {
+        return 1e9
+    }
+    set origin [[$above getInst] getBBox]
+    set reach 0
+    foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set box  [[$sink getInst] getBBox]
+        set span [ord::dbu_to_microns [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]]
+        if {$span > $reach} {
+            set reach $span
+        }
+    }
+    return $reach
+}
+
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -240,6 +267,58 @@ foreach pin [all_registers -clock clk -clock_pins] {
         lappend register_pins $pin
     }
 }
+
+# Registers on trunk nets. The tree builder can leave a register on a net
+# that drives leaf buffers. In R19 and again in R20, g_lane[4].u_lane.q[0]
+# hung on a trunk of the lane clock 47 um from its driver, at 89.6 ps of
+# clock slew at TT in R19's sign-off (at most 60) and 103.7 ps at SS on R20's
+# placement estimates. Each such register moves to the nearest leaf net of
+# its own root that drives registers alone.
+proc root_net {net} {
+    while {[set driver [net_driver $net]] ne ""} {
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} break
+        set net [[clock_input $cell] getNet]
+    }
+    return $net
+}
+
+proc drives_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set off_trunk 0
+foreach pin $register_pins {
+    set iterm [register_iterm $block [get_full_name $pin]]
+    set net   [$iterm getNet]
+    if {![drives_buffers $net]} continue
+    set box  [[$iterm getInst] getBBox]
+    set best ""
+    set best_distance ""
+    foreach leaf [leaf_nets [root_net $net]] {
+        if {[drives_buffers $leaf]} continue
+        set driver [net_driver $leaf]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set other    [[$driver getInst] getBBox]
+        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    puts [format "cts: register %s off trunk net %s onto leaf net %s, %.1f um from its driver" \
+        [get_full_name $pin] [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    $iterm disconnect
+    $iterm connect $best
+    incr off_trunk
+}
+puts "cts: $off_trunk registers moved off trunk nets"
 
 set moved   0
 set trimmed {}
@@ -328,6 +407,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
             set cell [[$driver getInst] getName]
             set net  [[clock_input [$driver getInst]] getNet]
             if {![string match delaybuf_* $cell] || $cell in $chosen} continue
+            if {[trim_reach $driver $net] > $trim_reach} continue
             if {![info exists below($cell)]} {
                 set below($cell) {}
                 foreach sink [clock_sinks [$driver getNet]] {
@@ -373,6 +453,16 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     }
 }
 puts "cts: $moved registers moved, [llength $trimmed] delay buffers removed: [lsort -dictionary $trimmed]"
+
+# The registers' clock pins with the highest slew at SS, on placement
+# estimates, so that a long leaf wire shows here before sign-off
+set clock_slews {}
+foreach pin $register_pins {
+    lappend clock_slews [list [get_full_name $pin] [get_property $pin slew_max]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $clock_slews] 0 4] {
+    puts [format "cts: clock pin %-50s slew %.1f ps at SS" {*}$entry]
+}
 
 foreach inst $spare_flops {
     $inst setDoNotTouch 1

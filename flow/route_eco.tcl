@@ -7,14 +7,26 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/settings.tcl
 
-read_db $results_dir/5_route.odb
+# The ECO runs in two sessions, since each round ends in a detailed route.
+# Round 1 (ROUTE_ECO_ROUND=1) repairs the routed database. Round 2 repairs
+# the hold endpoints that round 1's route leaves under the floor, and passes
+# the database on unchanged where there are none.
+set round [expr {[info exists ::env(ROUTE_ECO_ROUND)] ? $::env(ROUTE_ECO_ROUND) : 1}]
+if {$round == 1} {
+    set input  5_route
+    set output 5_2_1_route_eco
+} else {
+    set input  5_2_1_route_eco
+    set output 5_2_route_eco
+}
+read_db $results_dir/$input.odb
 
 # The SDC measures the port budgets from the registers' mean clock arrival
 # when it is read, so the extracted parasitics come first, as in sign-off.
 # Read the other way round, R12's routed database showed a worst hold of
 # -3.9 ps, where sign-off's timing at FF gave -20.8 ps on lg_valid.
 foreach corner $corners {
-    read_spef -corner $corner $results_dir/5_route.spef
+    read_spef -corner $corner $results_dir/$input.spef
 }
 
 set ::clock_tree_built 1
@@ -33,111 +45,161 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 set block [ord::get_db_block]
 
-puts "route_eco: before"
+puts "route_eco: round $round, before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ----------------------------------------------------------------------------
-# Repair on the extracted parasitics
+# Procedures of a round
 # ----------------------------------------------------------------------------
 
-# Each cell's master is noted, so that the cells the repair adds or resizes
-# can be told apart from the rest.
+# Each cell's master is noted before the repair, so that the cells it adds
+# or resizes can be told apart from the rest.
 array set master_before {}
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-
-# Slew and capacitance keep 10 % of margin. Hold is repaired to the margin
-# that the specification derives (Timing margins) from the 6 ps that the chip
-# needs at FF. The SDC leaves scan free, so shift paths are repaired with the
-# functional ones, and a hold buffer may not take setup below zero.
-set hold_margin_ps 7.0
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations $repair_iterations
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
-set_dont_use $hold_cells
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-puts "route_eco: [llength $changed] cells added or resized"
-
-# ----------------------------------------------------------------------------
-# Legalisation of the changed cells
-# ----------------------------------------------------------------------------
-
-# Every unchanged cell is locked, so only the new and resized cells move and
-# the routed neighbourhood stays as it is.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Incremental route
-# ----------------------------------------------------------------------------
-
-# A net whose pins changed or moved loses its wires, and global and detailed
-# routing then route only those nets again.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
+proc changed_cells {} {
+    global master_before block
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+            lappend changed $inst
         }
     }
+    return $changed
 }
-puts "route_eco: wires of $rerouted nets removed"
 
-global_route -end_incremental
-detailed_route \
-    -output_drc            $reports_dir/5_2_route_eco_drc.rpt \
-    -drc_report_iter_step  5 \
-    -verbose               1
+# Every unchanged cell is locked, so only the new and resized cells move and
+# the routed neighbourhood stays as it is. A net whose pins changed or moved
+# then loses its wires, and global and detailed routing route only those nets
+# again.
+proc legalise_and_route {changed} {
+    global block reports_dir round
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-set violations [detailed_route_num_drvs]
-puts "route_eco: $violations violations after the incremental route"
+    set rerouted 0
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+            }
+        }
+    }
+    puts "route_eco: round $round, wires of $rerouted nets removed"
 
-write_db $results_dir/5_2_route_eco.odb
+    global_route -end_incremental
+    detailed_route \
+        -output_drc            $reports_dir/5_2_route_eco_drc_$round.rpt \
+        -drc_report_iter_step  5 \
+        -verbose               1
+    puts "route_eco: round $round, [detailed_route_num_drvs] violations after the incremental route"
+}
+
+# Hold is repaired to the margin that the specification derives (Timing
+# margins) from the 6 ps that the chip needs at FF. The SDC leaves scan free,
+# so shift paths are repaired with the functional ones, and a hold buffer may
+# not take setup below zero. Round 2 takes the endpoints under the floor.
+set hold_margin_ps 7.0
+set hold_floor_ps  6.5
 
 # ----------------------------------------------------------------------------
-# Timing after the ECO
+# Repair
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_2_route_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $results_dir/5_2_route_eco.spef
+set changed {}
+if {$round == 1} {
+    # On the routed database's parasitics: slew and capacitance keep 10 % of
+    # margin, then setup, then hold.
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -skip_last_gasp -repair_tns 100 -max_iterations $repair_iterations
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+    set_dont_use $hold_cells
+    set changed [changed_cells]
+    puts "route_eco: round 1, [llength $changed] cells added or resized"
+    legalise_and_route $changed
+} else {
+    # Round 1's route moves the wires of every net it touches, and in R19 it
+    # left one scan hop at +4.82 ps at FF. Each endpoint under the floor at
+    # any corner gets hold buffers again, to 2 ps over the margin. Where the
+    # resizer leaves one under the floor (RSZ-0064), a delay cell goes in
+    # front of that pin alone.
+    set under {}
+    foreach corner $corners {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -slack_max $hold_floor_ps] {
+            lappend under [get_full_name [get_property $path endpoint]]
+        }
+    }
+    set under [lsort -unique $under]
+    puts "route_eco: round 2, [llength $under] endpoints under $hold_floor_ps ps of hold: [lrange $under 0 19]"
+    if {[llength $under] > 0} {
+        global_route -start_incremental
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin [expr {$hold_margin_ps + 2.0}] -max_buffer_percent 1
+        set index 0
+        foreach name $under {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            set worst [get_property $pin slack_min]
+            if {$worst >= $hold_floor_ps} continue
+            if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+                             -buffer_name route_eco_hold_$index -net_name route_eco_hold_net_$index} message]} {
+                puts "route_eco: round 2, no delay cell in front of $name: $message"
+                continue
+            }
+            puts [format "route_eco: round 2, delay cell route_eco_hold_%d in front of %s (%.2f ps)" $index $name $worst]
+            incr index
+        }
+        set_dont_use $hold_cells
+        set changed [changed_cells]
+        puts "route_eco: round 2, [llength $changed] cells added or resized"
+        legalise_and_route $changed
+    }
 }
-puts "route_eco: after"
+
+if {[llength $changed] > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results_dir/$output.spef
+    foreach corner $corners {
+        read_spef -corner $corner $results_dir/$output.spef
+    }
+} else {
+    file copy -force $results_dir/$input.spef $results_dir/$output.spef
+}
+write_db $results_dir/$output.odb
+
+# ----------------------------------------------------------------------------
+# Timing after the round
+# ----------------------------------------------------------------------------
+
+puts "route_eco: round $round, after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
 foreach corner $corners {
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports_dir/5_2_route_eco_setup_$corner.txt
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/5_2_route_eco_hold_$corner.txt
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports_dir/${output}_setup_$corner.txt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/${output}_hold_$corner.txt
 }
-puts "route_eco: timing reports written"
+puts "route_eco: round $round, timing reports written"
