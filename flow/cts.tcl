@@ -184,16 +184,20 @@ detailed_placement
 
 # The latency balancer pads the yosys clock gates and the ungated registers
 # with chains of delay buffers, and the chains overshoot where a branch is
-# long below its gate. Each round first moves every late register with a
-# long leaf wire to the nearest leaf buffer below its own gate. A round
-# without such a move removes the delay buffer nearest above each late
-# register, unless a register below that buffer would fall under the floor.
-# The floor is 30 ps under the register mean of the built tree, so a port
+# long below its gate. In R20's tree only two gates' branches were unpadded
+# (mean 379 ps, latest 393 ps at SS), while gates with 7 delay buffers above
+# them reached 410 to 425 ps and took the register mean to 396 ps. Each round
+# times the tree again. It first moves every late register with a long leaf
+# wire to the nearest leaf buffer below its own gate. A round without such a
+# move takes each gate with late registers up its own chain of buffers
+# (below), and a round without either removes the delay buffer nearest above
+# each late register, unless a register below that buffer would fall under
+# the floor. The floor is 30 ps under the round's register mean, so a port
 # register keeps 10 ps of its 40 ps window for routing and the mean's shift.
-# A register is late 20 ps over that mean. The bound was 388 ps for a mean
-# of 368 ps until R19, whose tree came out 26 ps later on average, so that
-# 8,400 registers counted as late and the trimming did next to nothing.
+# A register is late 20 ps over that mean, and at most at the insertion
+# bound, which leaves 10 ps of the specification's 400 ps to routing.
 set late_depth   20
+set insertion_bound 390
 set long_wire    10
 set floor_depth  30
 set trim_rounds  10
@@ -331,10 +335,9 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
         set arrival($name) [get_property $pin arrival_max_rise]
         set total [expr {$total + $arrival($name)}]
     }
-    if {$round == 0} {
-        set floor        [expr {$total / [llength $register_pins] - $floor_depth}]
-        set late_arrival [expr {$total / [llength $register_pins] + $late_depth}]
-    }
+    set mean         [expr {$total / [llength $register_pins]}]
+    set floor        [expr {$mean - $floor_depth}]
+    set late_arrival [expr {min($mean + $late_depth, $insertion_bound)}]
 
     set late {}
     foreach name [lsort [array names arrival]] {
@@ -389,6 +392,74 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     if {$moves > 0} {
         puts [format "cts: round %d, %d registers over %.1f ps, %d moved to a nearer leaf buffer" $round [llength $late] $late_arrival $moves]
         incr moved $moves
+        continue
+    }
+
+    # Late clock gates. A delay chain above a root leaf often feeds several
+    # gates, so removing one of its buffers would take early registers under
+    # the floor. A gate whose registers are late is instead moved up its own
+    # delay chain, one buffer at a time, while its latest register stays over
+    # the bound and its earliest stays over the floor, and while the chain's
+    # driver lies within the trim reach of the gate.
+    set gate_moves 0
+    set seen {}
+    foreach entry $late {
+        lassign $entry name time
+        set net [[register_iterm $block $name] getNet]
+        set gate ""
+        while {[set driver [net_driver $net]] ne ""} {
+            set cell [$driver getInst]
+            if {[string match ICG* [[$cell getMaster] getName]]} {
+                set gate $cell
+                break
+            }
+            if {![string match BUF* [[$cell getMaster] getName]]} break
+            set net [[clock_input $cell] getNet]
+        }
+        if {$gate eq "" || [$gate getName] in $seen} continue
+        lappend seen [$gate getName]
+        set low  ""
+        set high ""
+        foreach sink [clock_sinks [[$gate findITerm GCLK] getNet]] {
+            if {![info exists arrival($sink)]} continue
+            if {$low eq "" || $arrival($sink) < $low} {
+                set low $arrival($sink)
+            }
+            if {$high eq "" || $arrival($sink) > $high} {
+                set high $arrival($sink)
+            }
+        }
+        if {$high eq "" || $high <= $late_arrival} continue
+        set clock  [$gate findITerm CLK]
+        set target [$clock getNet]
+        set gain   0.0
+        set steps  0
+        set origin [$gate getBBox]
+        while {$high - $gain > $late_arrival} {
+            set driver [net_driver $target]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set buffer [$driver getInst]
+            set delay  [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+            if {$low - $gain - $delay < $floor} break
+            set upper [[$buffer findITerm A] getNet]
+            set above [net_driver $upper]
+            if {$above eq ""} break
+            set box  [[$above getInst] getBBox]
+            if {[ord::dbu_to_microns [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]] > $trim_reach} break
+            set target $upper
+            set gain   [expr {$gain + $delay}]
+            incr steps
+        }
+        if {$steps == 0} continue
+        puts [format "cts: clock gate %s (%.1f to %.1f ps) up %d delay buffers onto %s, %.1f ps earlier" \
+            [$gate getName] $low $high $steps [$target getName] $gain]
+        $clock disconnect
+        $clock connect $target
+        incr gate_moves
+    }
+    if {$gate_moves > 0} {
+        puts [format "cts: round %d, %d registers over %.1f ps, %d clock gates moved up their delay chain" $round [llength $late] $late_arrival $gate_moves]
+        incr moved $gate_moves
         continue
     }
 
