@@ -92,26 +92,133 @@ proc legalise_and_route {changed} {
     }
     check_placement -verbose
 
-    set rerouted 0
+    set nets {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr rerouted
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
             }
         }
     }
+    set rerouted [destroy_wires $nets]
     puts "route_eco: round $round, wires of $rerouted nets removed"
 
+    # The router can then find no access point on a pin of a rerouted net
+    # (DRT-1231 in R21's round 1, on u_scan.product_carry[7]/SE, whose
+    # scan-enable net the slew repair had buffered), since the routes of the
+    # cells beside it stay. The wires of the nets on every cell that touches
+    # a cell of a rerouted net go too, clock nets aside.
+    set rerouted [destroy_wires [neighbour_nets $nets]]
+    puts "route_eco: round $round, wires of $rerouted neighbouring nets removed"
+
     global_route -end_incremental
-    detailed_route \
-        -output_drc            $reports_dir/5_2_route_eco_drc_$round.rpt \
-        -drc_report_iter_step  5 \
-        -verbose               1
+    route_detail
     puts "route_eco: round $round, [detailed_route_num_drvs] violations after the incremental route"
+}
+
+# Removes the wires of the given nets and returns how many had one
+proc destroy_wires {nets} {
+    set count 0
+    foreach net [lsort -unique $nets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Signal nets of the cells that touch, within 0.5 um, a cell on one of nets
+proc neighbour_nets {nets} {
+    global block
+    set reach  [expr {[$block micronsToDbu 0.5]}]
+    set bucket [expr {[$block micronsToDbu 5.0]}]
+    array set grid {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+        lappend grid($key) $inst
+    }
+    set cells {}
+    foreach net $nets {
+        if {[llength [$net getITerms]] > 200} continue
+        foreach iterm [$net getITerms] {
+            lappend cells [$iterm getInst]
+        }
+    }
+    set found {}
+    foreach inst [lsort -unique $cells] {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+                if {![info exists grid($bx,$by)]} continue
+                foreach other $grid($bx,$by) {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                    foreach iterm [$other getITerms] {
+                        set onet [$iterm getNet]
+                        if {$onet eq "NULL" || [$onet isSpecial] || [$onet getSigType] in {CLOCK POWER GROUND}} continue
+                        lappend found $onet
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# The incremental detailed route. Where the router still stops on a pin
+# without an access point (DRT-1231), the pin is read from this stage's log,
+# the wires of its net and of its neighbours' nets go, and the route runs
+# once more.
+proc route_detail {} {
+    global block reports_dir round results_dir output
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {
+            detailed_route \
+                -output_drc            $reports_dir/5_2_route_eco_drc_$round.rpt \
+                -drc_report_iter_step  5 \
+                -verbose               1
+        } message]} {
+            return
+        }
+        puts "route_eco: round $round, detailed route attempt $attempt stopped: $message"
+        set pins {}
+        set log $results_dir/logs/$output.log
+        if {[file exists $log]} {
+            set channel [open $log]
+            foreach line [split [read $channel] \n] {
+                if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                    lappend pins $pin
+                }
+            }
+            close $channel
+        }
+        set nets {}
+        foreach pin [lsort -unique $pins] {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [file tail $pin]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        if {[llength $nets] == 0} {
+            error "route_eco: round $round, detailed route stopped and no pin was read from $log: $message"
+        }
+        global_route -start_incremental
+        set count [destroy_wires [concat $nets [neighbour_nets $nets]]]
+        puts "route_eco: round $round, wires of $count nets at [llength $nets] pins without access removed"
+        global_route -end_incremental
+    }
+    error "route_eco: round $round, detailed route stopped three times"
 }
 
 # Hold is repaired to the margin that the specification derives (Timing
