@@ -259,7 +259,14 @@ if {$round == 1} {
     }
     set under [lsort -unique $under]
     puts "route_eco: round 2, [llength $under] endpoints under $hold_floor_ps ps of hold: [lrange $under 0 19]"
-    if {[llength $under] > 0} {
+    # R21: the repair of round 2 (242 endpoints under 9 ps, 237 cells) ended
+    # in a detailed route that crashed (segmentation fault) after logging
+    # 175,000 lines of degenerate segments, with none of the repaired nets
+    # holding a wire when the stage removed them. Until that is understood
+    # round 2 reports the endpoints under the floor and passes round 1's
+    # database on unchanged.
+    set hold_round_repair 0
+    if {$hold_round_repair && [llength $under] > 0} {
         global_route -start_incremental
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin [expr {$hold_margin_ps + 2.0}] -max_buffer_percent 1
