@@ -442,8 +442,9 @@ findings are listed below with the run or check that covers each.
      - Up to eight more seeds, with the union of the windows judged given as
        the DRC coverage, or a plain statement where the report does not name
        the windows.
-     - record of the DRC runs with further seeds (``--seed``), to be run on
-       the hand-off database
+     - record of the DRC runs with further seeds (``--seed``) on the hand-off
+       database; open: the seeds of run R21 ran on a GDS with markers, and
+       the report does not name the windows (``runs/r21_release_20.rst``)
    * - SR-5
      - A fix that adds a register stage clocks a spare flop from a leaf, and a
        flop outside the chains leaves the fixed block without full scan in 16

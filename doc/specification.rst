@@ -41,6 +41,10 @@ Conflict-free 131,072-token row        at most 24,000 cycles (target),
 Cells and macros                       101,091 cells synthesised, 928 spare
                                        cells, 10 macros (run R19)
 Core                                   212.22 x 141.48 um (run R19)
+Timing, closed database                setup +13.9 ps at SS, hold +4.96 ps at FF
+                                       (run R21)
+Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,409 cells
+                                       without spares (run R21)
 =====================================  =============================================
 
 The ports, the descriptor and result words, the stream framing, the APB
@@ -889,6 +893,20 @@ skew between registers                  at most 100 ps        at most 100 ps
 arrival at the macro clock pins         before the registers  no macros
 ======================================  ====================  ==============
 
+The tree builder pads every branch to the latest unpadded one with chains of
+delay buffers and overshoots where a branch is deep below its gate. The
+clock-tree stage then times the tree in rounds. A register that the builder
+leaves on a net driving other clock buffers moves to the nearest leaf net of
+its root, since the long trunk wire would slow its clock edge beyond
+sign-off's clock-pin slew limit. A late register with more than 10 ps of leaf
+wire moves to the nearest leaf buffer below its own gate; a clock gate with
+late registers moves up its own buffer chain while its earliest register
+stays above the floor and the chain's driver lies within 20 um; and a delay
+buffer above late registers is removed where no register below it falls
+under the floor and its sinks stay within 20 um of the driver above. The
+floor is 30 ps under the round's register mean, and a register is late 20 ps
+over it, at most at 390 ps.
+
 The macro clock pins are taken off the tree while it is built and then hung on
 the input of the leaf buffer nearest to each macro. The macros are therefore
 clocked about one buffer delay before the registers that drive them, which
@@ -1343,6 +1361,14 @@ the new buffers moves the slack by about 0.1 ps. The margin is therefore
 20 ps and needs no repair. The flow's SDC leaves ``scan_en`` and
 ``scan_mode`` free, so the repair sees the scan-input paths of shift mode
 together with the functional paths.
+
+Routing the repair's new cells moves the slack of the nets it touches by
+more than that 0.1 ps at times: R19's route left the scan hop into
+``u_steer.s1_exp[290]`` at +4.82 ps at FF. The timing ECO therefore runs in
+two rounds, each ending in an incremental route of the nets it touched. The
+second round times the extracted result of the first, repairs every endpoint
+under 6.5 ps at either corner to 9 ps, and puts a delay cell (``HB1xp67``) in
+front of any endpoint that the resizer leaves under 6.5 ps.
 
 Slew and capacitance are repaired with 10 % of margin. In the leakage-recovery
 ECO the same sessions give slews equal to sign-off's to 0.01 ps (319.76 ps at

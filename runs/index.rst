@@ -62,6 +62,13 @@ R19   a86218b  detail route  +3.4    0        +3.3        n/a          0       s
 R19   a86218b  route ECO     +3.4    0        +4.8 (FF)   n/a          0       64 hold, 16 slew cells
 R19   a86218b  leakage ECO   +3.8    0        +4.82 (FF)  n/a          n/a     RVT 32.0 %, no spare
 R19   a86218b  sign-off      +3.4    0        +4.82 (FF)  n/a          0       FAIL clocks (slew)
+R20   eab9b3b  clock tree    -120.2  -7,920   +7.2        n/a          n/a     trial A, trunk move
+R20   9d6410b  clock tree    -118.4  -7,531   +7.2        n/a          n/a     trial C, gate moves
+R21   9d6410b  global route  +7.7    0        +5.0        0            n/a     insertion 434.9 ps
+R21   9d6410b  detail route  +12.4   0        +3.2        n/a          0       seven passes, 65 min
+R21   b2c5b92  route ECO     +13.2   0        +5.0        n/a          0       7,335 nets rerouted
+R21   7fa7137  leakage ECO   +13.9   0        +4.96 (FF)  n/a          n/a     RVT 32.0 %, no spare
+R21   7fa7137  sign-off      +13.9   0        +4.96 (FF)  n/a          22,410  FAIL drc, lvs
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -83,6 +90,10 @@ R16's, and its RTL column gives the commit of the ECO's scripts.
 R19, release 2.0's first layout (second-pass check in the RTL, spare cells), is in
 ``r19_release_20.rst``; its second clock tree (spare flops off the tree builder) was dropped and has no
 row, and its RTL column gives the commit of the flow scripts from placement on.
+R20, the clock-tree trials on a new machine (trial C is the committed stage), is in ``r20_clock_tree.rst``;
+its RTL column gives the commit of the clock-tree stage. R21, release 2.0's release run from a clean checkout of
+9d6410b, resumed at the route ECO with b2c5b92 and 7fa7137, is in ``r21_release_20.rst``; its RTL column gives
+the flow commit of each stage.
 R18, release 1.1's ``make signoff`` of the three databases in the same build, is in
 ``r18_release_11.rst``; its row gives the sign-off run of the second-pass check ECO database and the
 verdicts of the three runs (closed, leakage-recovery ECO, second-pass check ECO, one ``tool:`` item open). Slack at the clock tree and global
