@@ -109,10 +109,18 @@ other shapes, such as the degenerate segments that round 2's router logged.
 Not traced in this session. Every other check of the closed database that
 had reported when this record was written passed: structure, placement,
 coverage, equiv, grid, crossings, gatesim, mutants, macros, electrical,
-parasitics, slack (setup +13.9 ps SS, +172.0 ps TT, +249.5 ps FF; hold
+parasitics, clocks (its clock-pin slew items pass; the one failed item
+was the pending row of R19's miss, which nothing fails any more, so the row
+was removed), exceptions, constrained, sdc, slack (setup +13.9 ps SS, +172.0 ps TT, +249.5 ps FF; hold
 +25.1 ps SS, +11.7 ps TT, +4.96 ps FF), corners, power, rtl, ir.
 
 DRC seeds 1 to 4 were started on the leakage-recovery ECO database beside
 the sign-off (``signoff run signoff/alcor_smp_eco.toml --only drc --seed N``,
 own ``--out`` each); their verdicts belong to a GDS with these markers and
-say nothing of the coverage of a clean one.
+say nothing of the coverage of a clean one. They were stopped after about
+20 minutes, before any verdict, to free the cores for CI. The report does not
+name the windows it judged; the clips ``drc/window<N>.gds`` in the check's
+folder hold every shape near their window whole, and a first reading that
+placed each clip by the box of its shapes under 5 um put two clips of one run
+(``window51`` and ``window18``) on one 10 um window, so that reading was not
+kept and no coverage figure is given.

@@ -37,7 +37,7 @@ checkout (`runs/r14_release_101.rst`). "CI" is `make test` of the commit that ca
 | Static IR drop | 3 % per rail | `ir` passes, R21 sign-off; 1.52 % VDD, 1.30 % VSS, R19 | 1.51 % VDD, 1.31 % VSS |
 | Coverage, mutants | 90 %; 26 of 30, 14 of 20 | `coverage` and `mutants` pass, R21 sign-off | same |
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass on the closed database, R21 sign-off | all pass |
-| Clock pins | slew at most 60 ps (specification) | the register of R19's miss moved off its trunk net; 36.0 ps at SS at the tree stage, R21 (sign-off figure in the R21 record) | 42.9 ps (R18) |
+| Clock pins | slew at most 60 ps (specification) | `clocks` slew items pass (R19's register moved off its trunk net), R21 sign-off; its pending row went | 42.9 ps (R18) |
 | Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 434.9 ps, missed** after three attempts; skew 73.2 ps, R21 global route | 387.0, 48.9 ps (R13) |
 | DRC, LVS | clean | **DRC 22,410 markers, LVS 7 database wires missing from the GDS**, R21 sign-off (R19: clean) | clean on 66 of 330 windows |
 
