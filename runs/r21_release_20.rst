@@ -99,8 +99,16 @@ The sign-off of the closed database fails on the layout::
             fail rule/M2.S.2: 2 ... fail rule/M2.S.6: 228 ... fail rule/M3.S.6: 1372 ...
             fail rule/V1.M2.EN.2: 20796 ... fail rule/V1.S.3: 12 ...; stock blocks have none
 
-R19's GDS, routed in one pass and one incremental route of 72 nets, was
-clean. R21's detailed route is R19's own stage and reported 0 violations;
+Sign-off's routing rules on the database fail as well (5 of 20 items
+passed)::
+
+    FAIL  routing      5 of 20 items passed, 1703 s
+            fail rules/Corner_Spacing/M2: 789 ... M3: 6067 ... M4: 960 ... M5: 51 ...
+    SIGNOFF FAIL alcor_smp (not signed off): 25 passed; failed: routing, drc, lvs, clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+The ``clocks`` failure is the stale pending row alone (above); faults passed
+6 of 6. R19's layout, routed in one pass and one incremental route of 72
+nets, was clean. R21's detailed route is R19's own stage and reported 0 violations;
 the difference is round 1's incremental route of 7,335 nets, whose router
 also reported 0 violations. The markers lie in the regions of that route
 (for example 147 to 157 um in x, 49 to 58 um in y), which points to wires

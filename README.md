@@ -11,7 +11,7 @@ instances go on the chip.
 **Release 2.0 is not signed off.** It is the next base-layer revision: the second-pass check
 (`PASS_ERR`, result bit 31) is in the RTL, frozen at commit 150eb66, and 58 clusters of spare cells are placed for
 later metal-only fixes (specification, Spare cells). Its release run R21 (flow of commit 7fa7137, from a clean
-checkout of 9d6410b, resumed twice in the same build folder at the route ECO) gives SIGNOFF FAIL for the closed database on `drc` and `lvs`: the GDS holds 22,410 DRC markers and misses 7 database wires in the region of the route ECO's incremental route; the other checks that had reported at landing passed. Release 1.0.1
+checkout of 9d6410b, resumed twice in the same build folder at the route ECO) gives SIGNOFF FAIL for the closed database (25 checks passed; failed: `routing`, `drc`, `lvs`, and `clocks` on its stale pending row alone): sign-off's routing rules find about 7,900 corner-spacing violations, the GDS holds 22,410 DRC markers and misses 7 database wires, all from the route ECO's incremental route of 7,335 nets. Release 1.0.1
 (commit aca9795, run R14) is the last signed-off release. Release 1.1 (commit d1307c6, run R18) is released and
 not signed off.
 
@@ -39,7 +39,7 @@ checkout (`runs/r14_release_101.rst`). "CI" is `make test` of the commit that ca
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass on the closed database, R21 sign-off | all pass |
 | Clock pins | slew at most 60 ps (specification) | `clocks` slew items pass (R19's register moved off its trunk net), R21 sign-off; its pending row went | 42.9 ps (R18) |
 | Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 434.9 ps, missed** after three attempts; skew 73.2 ps, R21 global route | 387.0, 48.9 ps (R13) |
-| DRC, LVS | clean | **DRC 22,410 markers, LVS 7 database wires missing from the GDS**, R21 sign-off (R19: clean) | clean on 66 of 330 windows |
+| DRC, LVS, routing | clean | **routing about 7,900 corner-spacing violations (M2 789, M3 6,067, M4 960, M5 51), DRC 22,410 markers, LVS 7 database wires missing from the GDS**, R21 sign-off (R19: clean) | clean on 66 of 330 windows |
 
 ## Status
 
@@ -52,7 +52,7 @@ synthesis merges `u_scan.u_weight.eo_q[22]` into `eo_q[21]`, so the register is 
 
 Open for release 2.0, each in `signoff/pending` with its cause and next step:
 
-- DRC and LVS of R21's GDS (above): the route ECO's round 1 rerouted 7,335 nets under the neighbour rule of
+- Routing, DRC and LVS of R21's layout (above): the route ECO's round 1 rerouted 7,335 nets under the neighbour rule of
   commit b2c5b92, added after the router stopped on a pin without an access point (DRT-1231); R19's GDS was clean.
 - Hold at FF +4.96 ps on one scan hop (at least +6.0): the second hold round crashed in its detailed route and is
   switched off (commit 7fa7137).
