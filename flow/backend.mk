@@ -48,12 +48,14 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamps,flow/route.tcl)
 # only the nets that the repair touches are routed again.
 route-eco: $(BUILD_DIR)/5_2_route_eco.odb
 
-# Round 2 takes the hold endpoints that round 1's route leaves under the floor.
-$(BUILD_DIR)/5_2_1_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl)
-	$(call run,ROUTE_ECO_ROUND=1 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_eco.tcl,5_2_1_route_eco)
+# Round 2 takes the hold endpoints that round 1's route leaves under the
+# floor. Each round runs again where its detailed route stops on a pin
+# without an access point (scripts/route_eco_run.sh).
+$(BUILD_DIR)/5_2_1_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
+	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_1_route_eco flow/route_eco.tcl $(ROUTE_THREADS)
 
-$(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_2_1_route_eco.odb $(call stamps,flow/route_eco.tcl)
-	$(call run,ROUTE_ECO_ROUND=2 THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route_eco.tcl,5_2_route_eco)
+$(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_2_1_route_eco.odb $(call stamps,flow/route_eco_hold.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
+	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_route_eco flow/route_eco_hold.tcl $(ROUTE_THREADS)
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
