@@ -52,10 +52,10 @@ route-eco: $(BUILD_DIR)/5_2_route_eco.odb
 # floor. Each round runs again where its detailed route stops on a pin
 # without an access point (scripts/route_eco_run.sh).
 $(BUILD_DIR)/5_2_1_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
-	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_1_route_eco flow/route_eco.tcl $(ROUTE_THREADS)
+	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_1_route_eco flow/route_eco.tcl $(ROUTE_THREADS) $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_2_1_route_eco.odb $(call stamps,flow/route_eco_hold.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
-	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_route_eco flow/route_eco_hold.tcl $(ROUTE_THREADS)
+	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_route_eco flow/route_eco_hold.tcl $(ROUTE_THREADS) $(BUILD_DIR)/5_2_1_route_eco.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS

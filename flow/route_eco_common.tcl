@@ -78,9 +78,8 @@ proc changed_cells {} {
 # the routed neighbourhood stays as it is. A net whose pins changed or moved
 # then loses its wires, and global and detailed routing route only those nets
 # again. R19 rerouted so 72 nets, and its GDS was clean. R21 also removed the
-# wires of every net on a cell beside a cell of a rerouted net (7,335 nets),
-# and its GDS then broke the spacing and enclosure rules on M2 to M5 in 22,410
-# places, with the router's own count at 0; that blanket step is gone.
+# wires of every net on a cell beside a cell of a rerouted net (7,335 nets);
+# that blanket step is gone.
 proc legalise_and_route {changed} {
     global block round
     set locked {}
@@ -153,7 +152,7 @@ proc noaccess_cells {} {
     set channel [open $::env(ROUTE_ECO_NOACCESS)]
     foreach pin [split [string trim [read $channel]] \n] {
         set pin [string trim $pin]
-        if {$pin eq ""} continue
+        if {$pin eq "" || [string match "input *" $pin]} continue
         # The router prints the database's name, brackets escaped; the bare
         # form is tried too.
         set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -199,10 +198,15 @@ proc neighbour_nets {cells} {
 # End of a round
 # ----------------------------------------------------------------------------
 
-# Extracts the changed database (or passes the input's parasitics on), writes
-# it and reports its timing.
+# Writes the database, extracts it where it changed (or passes the input's
+# parasitics on) and reports its timing. The database is written before the
+# extraction, which drops the router's patches: written after it, as from
+# commit 8282e2e, R21's database lost them, and its GDS broke the M2 to M5
+# spacing and via enclosure rules in 22,410 places, and round 2's detailed
+# route read about two million violations from R22's round 1 database.
 proc finish_round {changed} {
     global results_dir reports_dir corners platform_dir input output round
+    write_db $results_dir/$output.odb
     if {[llength $changed] > 0} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -213,7 +217,6 @@ proc finish_round {changed} {
     } else {
         file copy -force $results_dir/$input.spef $results_dir/$output.spef
     }
-    write_db $results_dir/$output.odb
 
     puts "route_eco: round $round, after"
     report_worst_slack -max -digits 1

@@ -5,22 +5,31 @@
 # pin without an access point
 # ============================================================================
 
-# Usage: route_eco_run.sh LOGS_DIR STAGE SCRIPT THREADS
+# Usage: route_eco_run.sh LOGS_DIR STAGE SCRIPT THREADS INPUT_DB
 #
 # The router stops the session with DRT-1231 when a pin of a net to route has
 # no access point (R21's round 1: u_scan.product_carry[7]/SE). The pins that
 # the log names are added to BUILD/STAGE.noaccess, and the round runs again
 # in a fresh session, which removes the wires around those pins' cells too.
+# The file begins with the checksum of the round's input database and is
+# kept for a later run on the same input, which then starts with those pins.
 # Three attempts at most; any other failure ends the round.
 
 set -uo pipefail
-logs=${1:?usage: route_eco_run.sh LOGS_DIR STAGE SCRIPT THREADS}
+logs=${1:?usage: route_eco_run.sh LOGS_DIR STAGE SCRIPT THREADS INPUT_DB}
 stage=${2:?}
 script=${3:?}
 threads=${4:?}
+input=${5:?usage: route_eco_run.sh LOGS_DIR STAGE SCRIPT THREADS INPUT_DB}
 build=$(dirname "$logs")
 noaccess=$build/$stage.noaccess
-rm -f "$noaccess"
+sum=$(md5sum < "$input" | cut -d' ' -f1)
+if [ -f "$noaccess" ] && [ "$(head -n 1 "$noaccess")" = "input $sum" ]; then
+    echo "route_eco_run: $stage starts with the pins without access of an earlier run on the same input:"
+    tail -n +2 "$noaccess"
+else
+    echo "input $sum" > "$noaccess"
+fi
 
 for attempt in 1 2 3; do
     start=$(date +%s)
