@@ -22,6 +22,12 @@ tech = kdb.Technology.technology_from_xml(open(technology).read())
 options = tech.load_layout_options
 options.lefdef_config.lef_files = lef_files
 
+# The reader would also take every LEF in the DEF's folder, where the block's
+# own abstracts lie once its views are written: a resumed build then stopped
+# on a second MACRO alcor_smp (R22), and a parallel make could read them or
+# not, by timing.
+options.lefdef_config.read_lef_with_def = False
+
 layout = kdb.Layout()
 layout.read(definition, options)
 top = layout.top_cell()
