@@ -1363,12 +1363,17 @@ the new buffers moves the slack by about 0.1 ps. The margin is therefore
 together with the functional paths.
 
 Routing the repair's new cells moves the slack of the nets it touches by
-more than that 0.1 ps at times: R19's route left the scan hop into
-``u_steer.s1_exp[290]`` at +4.82 ps at FF. The timing ECO therefore runs in
-two rounds, each ending in an incremental route of the nets it touched. The
-second round times the extracted result of the first, repairs every endpoint
-under 6.5 ps at either corner to 9 ps, and puts a delay cell (``HB1xp67``) in
-front of any endpoint that the resizer leaves under 6.5 ps.
+more than that 0.1 ps at times: the routes of R19 and R21 left the scan hop
+into ``u_steer.s1_exp[290]`` at +4.82 and +4.97 ps at FF. The timing ECO
+therefore runs in two rounds, each ending in an incremental route of only the
+nets whose pins changed or moved. The second round times the extracted
+result of the first and puts one delay cell (``HB1xp67``) in front of each
+endpoint under 6.5 ps at either corner, and no other repair; more than 20
+such endpoints stop it, as they would point to a fault in the first round.
+A detailed route that stops on a pin without an access point (DRT-1231) runs
+again in a fresh session, with the wires of the nets on that pin's cell and
+on the cells within 0.5 um of it removed too. Each round writes its database
+before the extraction of its parasitics, which drops the router's patches.
 
 Slew and capacitance are repaired with 10 % of margin. In the leakage-recovery
 ECO the same sessions give slews equal to sign-off's to 0.01 ps (319.76 ps at

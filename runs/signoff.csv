@@ -2,51 +2,34 @@ name,figure,value
 alcor_smp,bench_lanes,16
 alcor_smp,bench_row_cycles,16935
 alcor_smp,bench_row_cycles_typical,33242
-alcor_smp,cell_area_um2,14728.9
+alcor_smp,cell_area_um2,15011.4
 alcor_smp,core_area_um2,30024.9
 alcor_smp,die_area_um2,31571.5
 alcor_smp,excepted_endpoints,168
 alcor_smp,exceptions,14
-alcor_smp,hold_slack_ns,0.004931
+alcor_smp,hold_slack_ns,0.007053
 alcor_smp,max_delays_ns,1
 alcor_smp,period_ns,1
-alcor_smp,power_mw,82.4929
+alcor_smp,power_mw,83.9049
 alcor_smp,row_cycles_at_16_lanes,16935
-alcor_smp,setup_slack_ns,0.004223
-alcor_smp,synth_cells,100441
-alcor_smp,timed_endpoints,58120
-alcor_smp,wire_length_um,637341
+alcor_smp,setup_slack_ns,0.01242
+alcor_smp,synth_cells,101081
+alcor_smp,timed_endpoints,58788
+alcor_smp,wire_length_um,652346
 alcor_smp_eco,bench_lanes,16
 alcor_smp_eco,bench_row_cycles,16935
 alcor_smp_eco,bench_row_cycles_typical,33242
-alcor_smp_eco,cell_area_um2,14728.9
+alcor_smp_eco,cell_area_um2,15011.4
 alcor_smp_eco,core_area_um2,30024.9
 alcor_smp_eco,die_area_um2,31571.5
 alcor_smp_eco,excepted_endpoints,168
 alcor_smp_eco,exceptions,14
-alcor_smp_eco,hold_slack_ns,0.004922
+alcor_smp_eco,hold_slack_ns,0.007033
 alcor_smp_eco,max_delays_ns,1
 alcor_smp_eco,period_ns,1
-alcor_smp_eco,power_mw,82.1003
+alcor_smp_eco,power_mw,83.476
 alcor_smp_eco,row_cycles_at_16_lanes,16935
-alcor_smp_eco,setup_slack_ns,0.003228
-alcor_smp_eco,synth_cells,100441
-alcor_smp_eco,timed_endpoints,58120
-alcor_smp_eco,wire_length_um,637341
-alcor_smp_pass,bench_lanes,16
-alcor_smp_pass,bench_row_cycles,16935
-alcor_smp_pass,bench_row_cycles_typical,33242
-alcor_smp_pass,cell_area_um2,14858.4
-alcor_smp_pass,core_area_um2,30024.9
-alcor_smp_pass,die_area_um2,31571.5
-alcor_smp_pass,excepted_endpoints,168
-alcor_smp_pass,exceptions,14
-alcor_smp_pass,hold_slack_ns,0.007023
-alcor_smp_pass,max_delays_ns,1
-alcor_smp_pass,period_ns,1
-alcor_smp_pass,power_mw,82.9457
-alcor_smp_pass,row_cycles_at_16_lanes,16935
-alcor_smp_pass,setup_slack_ns,0.004989
-alcor_smp_pass,synth_cells,101081
-alcor_smp_pass,timed_endpoints,58556
-alcor_smp_pass,wire_length_um,648432
+alcor_smp_eco,setup_slack_ns,0.013226
+alcor_smp_eco,synth_cells,101081
+alcor_smp_eco,timed_endpoints,58788
+alcor_smp_eco,wire_length_um,652346
