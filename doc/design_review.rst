@@ -442,9 +442,9 @@ findings are listed below with the run or check that covers each.
      - Up to eight more seeds, with the union of the windows judged given as
        the DRC coverage, or a plain statement where the report does not name
        the windows.
-     - record of the DRC runs with further seeds (``--seed``) on the hand-off
-       database; open: the seeds of run R21 ran on a GDS with markers, and
-       the report does not name the windows (``runs/r21_release_20.rst``)
+     - DRC seeds 1 to 4 on the hand-off database of run R22, each passing
+       on its 66 windows (``runs/r22_release_20.rst``); the report does not
+       name the windows it judged, so the union of the draws is not given
    * - SR-5
      - A fix that adds a register stage clocks a spare flop from a leaf, and a
        flop outside the chains leaves the fixed block without full scan in 16

@@ -85,8 +85,17 @@ footprint on the chip does not change. A later metal-only fix changes the
 block's metal and via masks and leaves its base layers as they are. Every spare
 instance and net carries the prefix ``spare_``, and the spare flops shift with
 their chains, so the pattern tool takes them from the hand-off netlist like
-any flop. Release 2.0's first layout is run R19 (``runs/r19_release_20.rst``);
-it is not signed off yet, and its figures are given in that record.
+any flop. Release 2.0's first layout is run R19 (``runs/r19_release_20.rst``).
+Its databases are those of run R22 (``runs/r22_release_20.rst``), and both
+give SIGNOFF PASS in R23, the release run of ``make signoff``. The rows of
+R22 below are its recorded sign-off runs of the closed database (R22
+sign-off) and of the leakage-recovery ECO database (R22 ECO), whose views are
+release 2.0's hand-off views. The clock tree of release 2.0 misses the
+specification's insertion target: the latest ``clk`` register arrives at
+434.9 ps at SS in the project's clock report (mean 392.8 ps, skew 73.2 ps),
+against 387.0 ps in R13. The chip's clock budget for this block takes the
+arrivals of the R22 views, not those of R13 below. Release 2.0's other
+figures in these notes are given in its records.
 
 The worst slacks of the databases, over registers and ports, are listed
 below in ps. No endpoint of any of them fails.
@@ -106,6 +115,14 @@ func setup, R18 pass ECO    +4.99       +173.9      +264.4
 func hold, R18 pass ECO     +26.7       +15.3       +7.02
 shift setup, R18 pass ECO   +512.5      +674.6      +762.9
 shift hold, R18 pass ECO    +26.7       +15.3       +7.02
+func setup, R22 sign-off    +12.4       +171.2      +247.3
+func hold, R22 sign-off     +27.1       +14.9       +7.05
+shift setup, R22 sign-off   +746.2      +814.9      +852.0
+shift hold, R22 sign-off    +27.1       +14.9       +7.05
+func setup, R22 ECO         +13.2       +171.2      +247.3
+func hold, R22 ECO          +28.0       +14.8       +7.03
+shift setup, R22 ECO        +676.8      +777.3      +832.2
+shift hold, R22 ECO         +28.0       +14.8       +7.03
 ==========================  ==========  ==========  ==========
 
 The worst slew of the R14 ECO database is 286.6 ps at SS and 287.9 ps at FF,

@@ -41,10 +41,10 @@ Conflict-free 131,072-token row        at most 24,000 cycles (target),
 Cells and macros                       101,091 cells synthesised, 928 spare
                                        cells, 10 macros (run R19)
 Core                                   212.22 x 141.48 um (run R19)
-Timing, closed database                setup +13.9 ps at SS, hold +4.96 ps at FF
-                                       (run R21)
-Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,409 cells
-                                       without spares (run R21)
+Timing, closed database                setup +12.4 ps at SS, hold +7.05 ps at FF
+                                       (run R22)
+Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,410 cells
+                                       without spares (run R22)
 =====================================  =============================================
 
 The ports, the descriptor and result words, the stream framing, the APB

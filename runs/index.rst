@@ -69,6 +69,12 @@ R21   9d6410b  detail route  +12.4   0        +3.2        n/a          0       s
 R21   b2c5b92  route ECO     +13.2   0        +5.0        n/a          0       7,335 nets rerouted
 R21   7fa7137  leakage ECO   +13.9   0        +4.96 (FF)  n/a          n/a     RVT 32.0 %, no spare
 R21   7fa7137  sign-off      +13.9   0        +4.96 (FF)  n/a          22,410  FAIL drc, lvs
+R22   9d6410b  clock tree    -120.6  -7,906   +7.2        n/a          n/a     trial D, port floor
+R22   9d6410b  clock tree    -88.0   -3,060   +7.2        n/a          n/a     trial E, not taken
+R22   3a4f79a  route ECO     +12.4   0        +7.1 (FF)   n/a          0       79 cells, two rounds
+R22   1bb242a  leakage ECO   +13.2   0        +7.03 (FF)  n/a          n/a     RVT 32.0 %, no spare
+R22   1bb242a  sign-off      +12.4   0        +7.05 (FF)  n/a          0       recorded; stale rows
+R23   b127c90  sign-off      +12.4   0        +7.05 (FF)  n/a          0       PASS, PASS
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -94,6 +100,10 @@ R20, the clock-tree trials on a new machine (trial C is the committed stage), is
 its RTL column gives the commit of the clock-tree stage. R21, release 2.0's release run from a clean checkout of
 9d6410b, resumed at the route ECO with b2c5b92 and 7fa7137, is in ``r21_release_20.rst``; its RTL column gives
 the flow commit of each stage.
+R22, the route ECO's fix, the leakage ECO and the recorded sign-off of release 2.0 in R21's clone, and R23,
+release 2.0's ``make signoff`` comparing with that record, are in ``r22_release_20.rst``; the RTL column of R22's
+clock-tree trials gives the flow commit that their scratch copy of the stage started from (not committed), and
+the others the flow commit of each stage.
 R18, release 1.1's ``make signoff`` of the three databases in the same build, is in
 ``r18_release_11.rst``; its row gives the sign-off run of the second-pass check ECO database and the
 verdicts of the three runs (closed, leakage-recovery ECO, second-pass check ECO, one ``tool:`` item open). Slack at the clock tree and global
