@@ -205,7 +205,10 @@ them, while the spread inside one branch stays (the bins tree spans 376 to
 415 ps below one gate in trial D, with port registers at its early end). The
 trim therefore does not converge on the 400 ps target, and the clock
 insertion stays open after five attempts; the next step is a tree whose leaf
-level is balanced inside each gated branch.
+level is balanced inside each gated branch. The tree builder's
+``-balance_levels`` option is no way there: a third run with it was stopped
+after its trim's first rounds, which counted the same registers as trial C,
+and the tool logged ``[WARNING CTS-0132] -balance_levels is obsolete.``
 
 R23: the release run
 --------------------
