@@ -71,6 +71,7 @@ R21   7fa7137  leakage ECO   +13.9   0        +4.96 (FF)  n/a          n/a     R
 R21   7fa7137  sign-off      +13.9   0        +4.96 (FF)  n/a          22,410  FAIL drc, lvs
 R22   9d6410b  clock tree    -120.6  -7,906   +7.2        n/a          n/a     trial D, port floor
 R22   9d6410b  clock tree    -88.0   -3,060   +7.2        n/a          n/a     trial E, not taken
+R22   9d6410b  clock tree    -156.1  -10,516  +8.0        n/a          n/a     trial G, not taken
 R22   3a4f79a  route ECO     +12.4   0        +7.1 (FF)   n/a          0       79 cells, two rounds
 R22   1bb242a  leakage ECO   +13.2   0        +7.03 (FF)  n/a          n/a     RVT 32.0 %, no spare
 R22   1bb242a  sign-off      +12.4   0        +7.05 (FF)  n/a          0       recorded; stale rows

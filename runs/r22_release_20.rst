@@ -155,8 +155,8 @@ insertion (below)::
     clk       port_registers     857   366.6   388.2   434.9    68.3
     FAIL  clk       insertion at the registers  434.9 ps, at most 400
 
-Clock insertion: trials D and E
--------------------------------
+Clock insertion: trials D, E and G
+----------------------------------
 
 While the route ECO ran, two more trials of the clock-tree stage ran on R21's
 scan database (``3_scan.odb``, the same file as R20's), each alone in a folder
@@ -204,9 +204,15 @@ against C's 3,357. Removing whole delay buffers lowers every register below
 them, while the spread inside one branch stays (the bins tree spans 376 to
 415 ps below one gate in trial D, with port registers at its early end). The
 trim therefore does not converge on the 400 ps target, and the clock
-insertion stays open after five attempts; the next step is a tree whose leaf
-level is balanced inside each gated branch. The tree builder's
-``-balance_levels`` option is no way there: a third run with it was stopped
+insertion stays open after six attempts; the next step is a tree whose leaf
+level is balanced inside each gated branch. Trial G (trial D's floors, 16 trim rounds) moved each leaf buffer over
+late registers up one level, onto the net above its driver, where every
+register below it stayed over its floor: 164, 35 and 1 leaf buffers in
+rounds 3, 4 and 6. The moves load the upper nets with the long wires to the
+moved leaves, so the register mean rose to 411.6 ps during the trim; after the
+stage's timing repair the clock report read 324.3 / 407.1 / 574.9 ps (min,
+mean, max) and 250.6 ps of skew, with setup at -156.1 ps. Not taken. The
+tree builder's ``-balance_levels`` option is no way there either: a third run with it was stopped
 after its trim's first rounds, which counted the same registers as trial C,
 and the tool logged ``[WARNING CTS-0132] -balance_levels is obsolete.``
 

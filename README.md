@@ -43,7 +43,7 @@ clock-tree trials (`runs/r20_clock_tree.rst`). R14 is release 1.0.1's `make sign
 | Coverage, mutants | 90 %; 26 of 30, 14 of 20 | 100 % lines, 99.4 % branches; mutants 28 of 30, control 18 of 20, R22 | same |
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass on both databases, R22; faults 6 of 6 | all pass |
 | Clock pins | slew at most 60 ps (specification) | 36.4 ps at TT, `clocks` passes; port skew 34.2 ps, R22 | 42.9 ps (R18) |
-| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 434.9 ps, missed** after five attempts; skew 73.2 ps; own clock report, R22 closed | 387.0, 48.9 ps (R13) |
+| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 434.9 ps, missed** after six attempts; skew 73.2 ps; own clock report, R22 closed | 387.0, 48.9 ps (R13) |
 | DRC, LVS, routing | clean | clean on both databases (DRC on 66 of 330 windows a draw; seeds 1 to 4 pass on the ECO database), R22 and R23 | clean on 66 of 330 windows |
 
 ## Status
@@ -61,7 +61,7 @@ Verification); no `tool:` row is left.
 
 Open, in `signoff/pending` with its cause and next step:
 
-- Clock insertion 434.9 ps (at most 400, specification) after five attempts (`runs/r20_clock_tree.rst`,
+- Clock insertion 434.9 ps (at most 400, specification) after six attempts (`runs/r20_clock_tree.rst`,
   `runs/r22_release_20.rst`): the spread inside one gated branch and the tree builder's overshooting delay chains.
   Sign-off's clock checks pass; the own clock report fails, so `make signoff` ends with that failure listed.
 
