@@ -34,10 +34,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM views are typical only, so the macros carry a wider derate.
+# The SRAM views are typical only, so the macros' delays and timing checks
+# carry a 10 % derate at every corner. The early factor scales the hold check
+# and the late factor the setup check, so both are 1.10.
 foreach macro {fakeregfile_128x64 fakeram7_256x34} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
     set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
+    set_timing_derate -late  -cell_check 1.10 [get_lib_cells */$macro]
 }
 
 # ----------------------------------------------------------------------------

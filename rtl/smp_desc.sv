@@ -42,9 +42,15 @@ module smp_desc (
   logic [2:0] beat_index;
   logic       full_next;
 
+  logic       in_descriptor_next;
+
   assign accept    = desc_valid & desc_ready;
   assign promote   = req_valid & req_ready;
   assign full_next = (req_valid & ~promote) | (accept & desc_last);
+
+  // ENABLE stops the stream only between descriptors: a descriptor whose
+  // first beat has been taken is taken up to its last beat.
+  assign in_descriptor_next = accept ? ~desc_last : (beat_index != 3'd0);
 
   // Beats after beat 3 are counted as position 4 and dropped, so a
   // descriptor is well formed exactly when its last beat is at position 3.
@@ -64,7 +70,8 @@ module smp_desc (
         end
       end
       req_valid  <= full_next;
-      desc_ready <= bins_ready & ctrl_valid & ctrl_enable & ~full_next;
+      desc_ready <= bins_ready & ctrl_valid & (ctrl_enable | in_descriptor_next)
+                    & ~full_next;
     end
   end
 
