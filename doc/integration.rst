@@ -182,10 +182,13 @@ Clocks
 
 ``clk`` runs at 1.0 GHz and ``apb_pclk`` at 100 MHz. The two are
 asynchronous, and the block synchronises every crossing itself, so the chip
-needs no relation between them. Each crossing path and each asynchronous input
-is bounded to 1.0 ns inside the block. Both clocks are timed with 30 ps of
-setup uncertainty and 10 ps of hold uncertainty, and both must run during
-reset. In scan shift both clocks run at 100 MHz.
+needs no phase relation between them, and ``apb_pclk`` must run at 1/20 to 1/5
+of the ``clk`` frequency. Each crossing path and each asynchronous input is
+bounded to 1.0 ns inside the block. Both clocks are timed with 30 ps of setup
+uncertainty and 10 ps of hold uncertainty, and both must run during reset.
+Either clock may stop outside reset. The core keeps its control copy and
+STATUS its last word, and the crossing bounds count from the restart. In scan
+shift both clocks run at 100 MHz.
 
 Each clock has its own tree inside the block. The chip delivers ``clk`` to
 its pin at the middle of the north edge and ``apb_pclk`` to its pin in the
@@ -248,7 +251,8 @@ other values.
 
 To stop the block cleanly, software clears ENABLE, waits at least 25
 ``apb_pclk`` periods for the crossing in both directions, and then polls until
-STATUS.BUSY reads 0.
+STATUS.BUSY reads 0. A descriptor that has been partly received is still taken
+up to its last beat, and its request runs before BUSY falls.
 
 Port budgets
 ============
@@ -327,9 +331,10 @@ route ECO repairs hold to 7 ps (specification, Timing margins).
 Throughput and latency
 ======================
 
-At 16 lanes the block takes one logit beat a cycle when the valid tokens of
-each beat fall in at most one bin per bank, which is the conflict-free case of
-the Alcor-SMP requirements. The source must send the second pass as soon as
+At 16 lanes the block takes one logit beat a cycle on the first pass when the
+valid tokens of each beat fall in at most one bin per bank, which is the
+conflict-free case of the Alcor-SMP requirements. The interface specification,
+section Timing and rate, gives the rate of the second pass. The source must send the second pass as soon as
 ``lg_ready`` allows, because every idle cycle between the passes adds to the
 row time. The row times below run from the first accepted beat to
 ``res_valid``.

@@ -116,16 +116,19 @@ detected and with what probability a difference can escape.
 Timing and rate
 ---------------
 
-When ``sl_ready`` is high and no earlier beat is waiting, a first-pass beat
-transferred on ``lg_`` at edge 0 is on ``sl_data`` with ``sl_valid`` after
-edge 5, and it transfers at edge 6 at the earliest. With ``sl_ready`` low, up
+A first-pass beat transferred on ``lg_`` at edge 0 is on ``sl_data`` with
+``sl_valid`` after edge 5 when every earlier first-pass beat has transferred on
+``sl_`` by edge 5, and later otherwise. It transfers at edge 6 at the
+earliest. With ``sl_ready`` low, up
 to 8 first-pass beats can be accepted beyond the last one transferred east,
 and ``lg_ready`` then stays low for first-pass beats until ``sl_`` moves.
 Second-pass beats do not depend on ``sl_ready``.
 
 At 16 lanes ``lg_ready`` can stay high every cycle, so one beat a cycle is
-sustained when each beat's valid tokens fall in at most one bin per bank
-(``sl_ready`` high). A beat whose valid tokens hit m distinct bins in one bank
+sustained on the first pass when each beat's valid tokens fall in at most one
+bin per bank (``sl_ready`` high). On the second pass the beats after the first
+five wait until the row's scan has ended, and a beat with s kept tokens takes
+max(1, ceil(s/2)) cycles. A beat whose valid tokens hit m distinct bins in one bank
 holds the binning for m cycles, and after five such stalled beats ``lg_ready``
 falls. The first beat of a row's first pass also waits while two earlier rows
 are still waiting for their scan. At 8 lanes ``lg_ready`` takes at most one
@@ -179,10 +182,11 @@ Queue
 The block holds one active request, whose beats the logit stream is carrying,
 and one queued descriptor. ``desc_ready`` is high when the queue slot is free,
 the core is out of reset, the bank clear after reset has ended, a control word
-has arrived from the APB side, and CTRL.ENABLE is 1. It may fall between any
-two beats of a descriptor. A complete descriptor becomes the active request at
-once when no request is active, or else in the cycle in which the active
-request's last beat is transferred.
+has arrived from the APB side, and CTRL.ENABLE is 1 or a descriptor has been
+partly received. It may fall between any two beats of a descriptor. It is also
+low in the cycle after each descriptor's last beat. A complete descriptor
+becomes the active request at once when no request is active, or else in the
+cycle in which the active request's last beat is transferred.
 
 Result stream
 =============
@@ -245,7 +249,7 @@ Crossing latency
 The core uses a copy of ENABLE and TOPK_DEFAULT, and STATUS is a copy of the
 core's state. Both copies are updated by a handshake that resends the whole word
 in rounds of about six ``apb_pclk`` periods, so a copy never holds a mix of two
-words. The following bounds hold at the nominal clocks.
+words. The bounds are given below.
 
 =================================================  ==============================
 Event                                              Visible within
@@ -253,6 +257,9 @@ Event                                              Visible within
 CTRL write to the core's copy                      10 ``apb_pclk`` periods
 result transfer or BUSY change to STATUS           12 ``apb_pclk`` periods
 =================================================  ==============================
+
+The bounds and the reset release times hold for any phase between the clocks
+with ``apb_pclk`` at 1/20 to 1/5 of the ``clk`` frequency.
 
 Resets
 ======
@@ -349,5 +356,6 @@ APB reset during a crossing                         the round is abandoned on th
                                                     after the reset. The core keeps its last complete
                                                     control word until the default arrives, and STATUS
                                                     reads 0 until the next status word.
-APB access during APB reset                         held with ``apb_pready`` low, completed after reset
+APB access during APB reset                         held with ``apb_pready`` low, completed at the second
+                                                    or third ``apb_pclk`` edge after the pin rises
 ==================================================  ========================================================

@@ -38,7 +38,7 @@ Bins                                   1,024 of 0.25, in 8 banks of 128 x 64 bit
 Candidate buffer                       512 entries, in 2 macros of 256 x 34 bits
 Conflict-free 131,072-token row        at most 24,000 cycles (target),
                                        16,935 cycles in the workload run
-Cells and macros                       101,091 cells synthesised, 928 spare
+Cells and macros                       101,081 cells synthesised, 928 spare
                                        cells, 10 macros (run R19)
 Core                                   212.22 x 141.48 um (run R19)
 Timing, closed database                setup +12.4 ps at SS, hold +7.05 ps at FF
@@ -1006,7 +1006,7 @@ pins on track, which gives 524 rows and a core of 212.22 x 141.48 um
 13,216 um2 of cells at 0.54. The next row step would give a die of 32,519 um2
 and miss the goal, so the outline is kept in release 2.0.
 
-The netlist of release 2.0, with the second-pass check, has 101,091 cells of
+The netlist of release 2.0, with the second-pass check, has 101,081 cells of
 13,103.4 um2 and fills the core to (13,103.4 + 2,997.3) / 30,025 = 0.5362
 without spare cells (run R19). The room left up to 0.54 holds the spare cells
 of section Spare cells. The floorplan script derives the band widths from the

@@ -8,7 +8,7 @@ instances go on the chip.
 
 ![Routed layout of release 2.0 (R22's closed database): macros in blue, spare-cell clusters in magenta, power straps in red](runs/layout_routed_r22.png)
 
-**Release 2.0 is signed off: both databases give SIGNOFF PASS in R23, one `make signoff` of commit b127c90.**
+**Release 2.0 is not signed off: both databases give SIGNOFF PASS in R23, one `make signoff` of commit b127c90, which then ends in `SIGN-OFF TARGET FAIL: clock_report` on the one missed target, a clock insertion delay of 434.9 ps against 400 ps.**
 It is the next base-layer revision: the second-pass check (`PASS_ERR`, result bit 31) is in the RTL, frozen at
 commit 150eb66, and 58 clusters of spare cells are placed for later metal-only fixes (specification, Spare cells).
 R22 and R23 ran in the clone of R21's clean-checkout run, whose stages up to the detailed route had unchanged
@@ -34,7 +34,7 @@ clock-tree trials (`runs/r20_clock_tree.rst`). R14 is release 1.0.1's `make sign
 | Capacitance | 10 % inside 23.04 fF | margin 45.6 % in the ECO's view, R22 | 11.8 fF |
 | Vt mix after recovery, without spares | RVT at least 30 %, SLVT at most 28 % | RVT 32.0 %, LVT 62.0 %, SLVT 6.0 % of 105,410 cells (31.7 % and 5.9 % with the spares), R22 | RVT 32.0 %, SLVT 5.8 % |
 | Leakage at TT, one instance | recovered by the ECO | cells 281.1 to 241.3 uW, 1.570 to 1.530 mW with macros (12.24 mW for eight), R22 | cells 274.0 to 234.6 uW (R14) |
-| Cells at synthesis | 100,000 planned (locked), 1.5 times allowed | 101,091 synthesised, `size` passes, R22 | 100,441 |
+| Cells at synthesis | 100,000 planned (locked), 1.5 times allowed | 101,081 synthesised, `size` passes, R22 | 100,441 |
 | Spare cells (specification) | clusters on a grid of at most 25 um | 58 clusters of 16 cells, 928 cells, 13 x 6 grid at 16.32 x 23.58 um; floorplan check 42 of 42 on both databases, R22 | none |
 | Outline | 1.5:1, 54 % starting utilisation; die at most 31,600 um2 | 0.5362 without spares, 0.5400 with; core 212.22 x 141.48 um, die 31,572 um2 | 0.533, same outline |
 | Full scan | 16 chains, with clock gating | 887 or 888 flops a chain, the 116 spare flops included; shift simulation of the final netlist passes, R22 | 873 or 874 |
