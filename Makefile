@@ -148,13 +148,13 @@ clock-report:
 	CLOCK_DB=$(CLOCK_DB) openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
-# Eight-lane workload
+# Eight-lane runs
 # ----------------------------------------------------------------------------
 
 .PHONY: bench-lanes8
 
 bench-lanes8:
-	scripts/bench_lanes.sh 8 workload
+	scripts/bench_lanes.sh 8 workload apb
 
 # ----------------------------------------------------------------------------
 # Test suite

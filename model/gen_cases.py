@@ -64,7 +64,11 @@ the model until the outcome holds.
                 factors of desc_last on beat 0; a second pass one beat late
                 on a beat of +100.0; the partial last beat exchanged with beat
                 0, once escaping and once flagged. Then a clean request.
-  apb           Four requests with top_k = 0, expected with TOPK_DEFAULT = 5.
+  apb           Four requests of V = 16 stopped by clearing ENABLE inside
+                their descriptors, after beat 1, beat 0, beat 2 and beat 3 of
+                five (DESC_ERR). The second has two rows and is rejected at
+                row 0. A fifth is held off by the stop. Then four requests
+                with top_k = 0, expected with TOPK_DEFAULT = 5.
   core_reset    Pre-reset part of two descriptors and the first 100 beats of
                 pass 1 of the first request's row 0, then three requests with
                 TOPK_DEFAULT = 3. Words 5 and 6 of counts.hex give the pre-reset
@@ -919,6 +923,29 @@ def pass_check_limits() -> list[Entry]:
     return entries
 
 
+def clean_stop_requests(rng: random.Random) -> list[Entry]:
+    plans = [
+        (0x74, 1, 4, "stopped after beat 1"),
+        (0x75, 2, 4, "stopped after beat 0"),
+        (0x76, 1, 4, "stopped after beat 2"),
+        (0x77, 1, 5, "stopped after beat 3 of 5"),
+        (0x78, 1, 4, "held off by the stop"),
+    ]
+    entries = []
+    for tag, rows, beats, note in plans:
+        descriptor = model.Descriptor(tag=tag, rows=rows, vocab=16, top_k=0, top_p=P_090,
+                                      seed=rng.getrandbits(32))
+        logits, _ = draft_rows(rng, descriptor, 2.0, 0.0, 0.5)
+        request = make(descriptor, logits)
+        if rows > 1:
+            request = search_seed(request, descriptor, rejected_at(0), rng)
+        if beats == 5:
+            head = request.descriptor_beats
+            request.descriptor_beats = head[:3] + [(head[3][0], False), (0xFFFFFFFFFFFFFFFF, True)]
+        entries.append(Entry(request, note))
+    return entries
+
+
 def run_apb(rng: random.Random) -> list[Entry]:
     plans = [
         (0x70, 2, 1000, rejected_at(0)),
@@ -926,7 +953,7 @@ def run_apb(rng: random.Random) -> list[Entry]:
         (0x72, 1, 2000, all_accepted),
         (0x73, 2, 300,  all_accepted),
     ]
-    entries = []
+    entries = clean_stop_requests(run_rng("apb clean stop"))
     for tag, rows, vocab, wanted in plans:
         descriptor = model.Descriptor(tag=tag, rows=rows, vocab=vocab, top_k=0, top_p=P_095)
         logits, _ = draft_rows(rng, descriptor, 2.0, 0.0, 0.5)

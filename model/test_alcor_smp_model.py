@@ -811,7 +811,7 @@ def read_words(path: Path) -> list[str]:
     return lines[1:]
 
 
-@pytest.mark.parametrize("run", ["multirow", "errors", "core_reset"])
+@pytest.mark.parametrize("run", ["multirow", "errors", "core_reset", "apb"])
 def test_generator_is_deterministic(run, tmp_path):
     gen_cases.main(["--quiet", "--out", str(tmp_path / "a"), run])
     gen_cases.main(["--quiet", "--out", str(tmp_path / "b"), run])

@@ -98,6 +98,7 @@ step vt-share "" make vt-share VT_DB="$placed"
 step xcheck "" make xcheck
 step east-latency "" make east-latency
 step cdc "" scripts/cdc_check.sh
+step lanes8 "BENCH LANES PASS" make bench-lanes8
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -240,3 +240,14 @@ fails = "bench:run/test=reject"
 patch = "tb/faults/flag_cleared_while_held.patch"
 needs = ["tests/cases/*/logits.hex"]
 fails = "bench:run/test=buffer_reuse"
+
+# ----------------------------------------------------------------------------
+# Fault of the clean stop
+# ----------------------------------------------------------------------------
+
+# The patch takes the partly received descriptor out of desc_ready again. The
+# apb run stops four descriptors between their beats and must fail on it.
+[[fault]]
+patch = "tb/faults/enable_every_beat.patch"
+needs = ["tests/cases/*/logits.hex"]
+fails = "bench:run/test=apb"

@@ -31,6 +31,9 @@ module alcor_smp_tb;
   localparam int APB_SETTLE     = 4;
   localparam int APB_WAIT_LIMIT = 50;
   localparam int CROSSING_WAIT  = 300;
+  localparam int STOP_PAUSE     = 10;
+  localparam int STOP_SETTLE    = 25;
+  localparam int BUSY_READS     = 500;
   localparam int IDLE_LIMIT     = 20000;
   localparam int CYCLE_LIMIT    = 1000000;
   localparam int TAIL_CYCLES    = 500;
@@ -425,6 +428,7 @@ module alcor_smp_tb;
   int offer_from = RESET_SETTLE;
 
   int desc_ready_low_until = 0;
+  bit stopping             = 1'b0;
 
   int stall_at_pass1       = -1;
   int stall_cycles         = 0;
@@ -642,6 +646,9 @@ module alcor_smp_tb;
     end
     if (desc_words[desc_index][64]) begin
       requests_described = requests_described + 1;
+      if (stopping) begin
+        desc_ready_low_until = CYCLE_LIMIT;
+      end
     end
     desc_index = desc_index + 1;
   endfunction
@@ -1226,12 +1233,86 @@ module alcor_smp_tb;
     end
   endtask
 
+  // The first requests of the apb run are stopped inside their descriptors
+  // after the beats listed here. The request after them is offered while the
+  // block is stopped and must wait until ENABLE is set again.
+  localparam int STOP_REQUESTS              = 4;
+  localparam int STOP_BEATS [STOP_REQUESTS] = '{2, 1, 3, 4};
+
+  task automatic stop_inside_descriptor(input int r);
+    logic [31:0] status;
+    logic        error;
+    int          first;
+    int          reads;
+
+    first      = request_desc_first[r];
+    desc_stop  = first + STOP_BEATS[r];
+    logit_stop = request_logit_next[r];
+
+    // Restart after the previous stop
+    if (r > 0) begin
+      stopping             = 1'b0;
+      desc_ready_low_until = cycle;
+      apb_write(ADDR_CTRL, 32'h0000_0001, 1'b0);
+    end
+
+    // Stop between two beats
+    wait (desc_index == desc_stop);
+    apb_write(ADDR_CTRL, 32'h0000_0000, 1'b0);
+    stopping = 1'b1;
+
+    // Rest of the descriptor and the next one's first beat
+    repeat (STOP_PAUSE) @(posedge apb_pclk);
+    desc_stop = request_desc_next[r] + 1;
+
+    // Poll until idle
+    repeat (STOP_SETTLE - STOP_PAUSE) @(posedge apb_pclk);
+    #1.0;
+    reads = 0;
+    do begin
+      apb_transfer(1'b0, ADDR_STATUS, random_word(), status, error);
+      reads = reads + 1;
+    end while (status[0] && reads < BUSY_READS);
+    if (status[0]) begin
+      fail($sformatf("stop %0d: STATUS.BUSY still 1 after %0d reads, %0d of %0d beats taken",
+                     r, reads, desc_index - first, request_desc_next[r] - first));
+      $fatal(1, "BENCH FAIL: the block did not stop");
+    end
+    if (error || status != expected_status(r + 1, 1'b0)) begin
+      fail($sformatf("STATUS %h once idle after stop %0d, expected %h",
+                     status, r, expected_status(r + 1, 1'b0)));
+    end
+    if (results_seen != r + 1) begin
+      fail($sformatf("BUSY fell with %0d results sent, expected %0d", results_seen, r + 1));
+    end
+    if (desc_index != request_desc_next[r]) begin
+      fail("descriptor beat accepted while stopped");
+    end
+  endtask
+
+  task automatic run_clean_stop();
+    for (int r = 0; r < STOP_REQUESTS; r++) begin
+      stop_inside_descriptor(r);
+    end
+
+    // Restart
+    stopping             = 1'b0;
+    desc_ready_low_until = cycle;
+    release_requests(STOP_REQUESTS + 1);
+    apb_write(ADDR_CTRL, 32'h0000_0001, 1'b0);
+    wait (results_seen == STOP_REQUESTS + 1);
+  endtask
+
   task automatic run_apb();
-    if (request_count < 2) begin
-      fail("the apb run needs at least two requests");
+    int first;
+
+    first = STOP_REQUESTS + 1;
+    if (request_count < first + 2) begin
+      fail("the apb run needs two requests after the stopped ones");
     end
     wait_apb_out_of_reset();
     check_register_defaults();
+    run_clean_stop();
 
     // CTRL fields and reserved bits
     apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0);
@@ -1261,15 +1342,15 @@ module alcor_smp_tb;
     apb_write(ADDR_ID,     32'hFFFF_FFFF, 1'b1);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
     apb_read (ADDR_CTRL,   32'h0005_0001, 1'b0);
-    apb_read (ADDR_STATUS, 32'h0,         1'b0);
+    apb_read (ADDR_STATUS, expected_status(first, 1'b0), 1'b0);
     read_id();
     wait_cycles(CROSSING_WAIT);
 
     // First request alone
-    release_requests(1);
-    wait (results_seen >= 1);
+    release_requests(first + 1);
+    wait (results_seen >= first + 1);
     wait_cycles(200);
-    apb_read(ADDR_STATUS, expected_status(1, 1'b0), 1'b0);
+    apb_read(ADDR_STATUS, expected_status(first + 1, 1'b0), 1'b0);
     @(posedge clk);
     #0.2;
     if (!seen_desc_ready) begin
@@ -1281,7 +1362,7 @@ module alcor_smp_tb;
     apb_read (ADDR_CTRL, 32'h0005_0000, 1'b0);
     wait_cycles(100);
     desc_ready_low_until = cycle + 200;
-    release_requests(2);
+    release_requests(first + 2);
     wait_cycles(200);
     apb_write(ADDR_CTRL, 32'h0005_0001, 1'b0);
     release_requests(request_count);
