@@ -815,7 +815,8 @@ Memories
 
 The ten macros are the PDK's own abstract views. Their Liberty is a
 typical-only view, timed at every corner with a 10% derate, so every figure
-that rests on it is an estimate.
+that rests on it is an estimate. The derate widens the access delay both ways
+and makes the setup and hold checks 10% larger.
 
 ============  ======================  ============  ======================================
 Instance      Macro                   Size (um)     Use
@@ -1420,7 +1421,8 @@ backpressure      random ``sl_ready`` and ``res_ready``, a long east stall
 errors            descriptor and stream errors, top_p above 1.0, padding lanes,
                   one changed token in every lane, PASS_ERR with the other
                   errors, differences that are never flagged
-apb               register access, TOPK_DEFAULT, ENABLE, error responses, STATUS
+apb               register access, TOPK_DEFAULT, ENABLE, error responses, STATUS,
+                  clean stops with ENABLE cleared after beat 0, 1, 2 or 3
 core_reset        core reset in mid-traffic, transfers in the first ready cycle
 apb_reset         APB reset in mid-traffic, access in the first cycle after it
 ================  ===============================================================
