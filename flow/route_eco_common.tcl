@@ -80,7 +80,7 @@ proc changed_cells {} {
 # again. R19 rerouted so 72 nets, and its GDS was clean. R21 also removed the
 # wires of every net on a cell beside a cell of a rerouted net (7,335 nets);
 # that blanket step is gone.
-proc legalise_and_route {changed} {
+proc legalise_and_route {changed {joined_nets {}}} {
     global block round
     set locked {}
     foreach inst [$block getInsts] {
@@ -95,7 +95,7 @@ proc legalise_and_route {changed} {
     }
     check_placement -verbose
 
-    set nets {}
+    set nets $joined_nets
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
