@@ -1495,8 +1495,8 @@ Tag   Case                             Signature comparison                  1.0
 Faults
 ------
 
-Six faults of the second-pass check stand in ``tb/faults/``, each a patch
-against ``rtl/``. Sign-off's faults check plants each in a copy of the
+Seven faults stand in ``tb/faults/``, six of the second-pass check and one of
+the clean stop, each a patch against ``rtl/``. Sign-off's faults check plants each in a copy of the
 project, where the bench run named below must fail, and each entry of the
 sign-off configuration names the case files of ``tests/cases/`` that it
 needs. The faults are listed below.
@@ -1515,7 +1515,44 @@ Patch                               Fault                                       
                                     row, so it leaks into the next requests
 ``flag_cleared_while_held``         the flag cleared when the result is offered,    buffer_reuse
                                     so a result behind a held one loses it
+``enable_every_beat``               ENABLE gating every descriptor beat, so a stop  apb
+                                    inside a descriptor never ends
 ==================================  ==============================================  ==============
+
+Mutants
+-------
+
+Sign-off's mutant check catches 28 of the 30 mutants of its draw and 18 of the
+20 in control logic. The four survivors change nothing that the ports show
+under the interface specification, for the reasons below.
+
+==============================  ==========================================================
+Mutant                          Why no port shows it
+==============================  ==========================================================
+``smp_cdc.sv:103``,             The core's wait after its reset falls from 64 to 48 cycles,
+``status_wait`` reset to 16     so STATUS can show the restarted counts 16 cycles earlier,
+                                which the interface specification allows. At the slowest
+                                ``apb_pclk`` (1/20 of ``clk``) the APB side still captures
+                                a request cut off by the reset within two ``apb_pclk``
+                                periods, before the core loads its next word.
+``smp_cand_ram.sv:16``, clock   Candidate macro 0 writes and reads at the falling edge with
+of candidate macro 0 inverted   the address, data and enable registered on the rising edge.
+                                The sampler reads every second cycle with ``ce_in`` low in
+                                between and no write meets a walk, so every word written
+                                and read is unchanged.
+``smp_cand.sv:91``,             The draft flag follows the row context in every cycle but
+``draft_enable`` loaded in      the start cycle. The context changes only when a row moves
+every cycle but the start       to the candidate side, after the previous row has gone to
+                                the sampler, and the flag is read only while the row's
+                                entries are written, so it holds the start value.
+``smp_bank.sv:96``,             One bank writes zero into one bin during each core reset
+``clear_q`` of one bank         and the cycle after. The bank clear after every core reset
+reset to 1                      writes zero into all 128 words before any update or scan
+                                read, and the idle flag is read only after a first pass.
+==============================  ==========================================================
+
+The port traces of all twelve runs, with six more stimulus seeds, were the
+same cycle for cycle with each survivor as without it.
 
 RTL comparison
 --------------
