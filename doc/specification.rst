@@ -1551,8 +1551,10 @@ reset to 1                      writes zero into all 128 words before any update
                                 read, and the idle flag is read only after a first pass.
 ==============================  ==========================================================
 
-The port traces of all twelve runs, with six more stimulus seeds, were the
-same cycle for cycle with each survivor as without it.
+A port monitor outside the repository logged every port of all twelve runs,
+with six more stimulus seeds, and the traces were the same cycle for cycle
+with each survivor planted by hand as without it. That monitor is not part of
+the project's checks.
 
 RTL comparison
 --------------
