@@ -1,6 +1,7 @@
 # ============================================================================
 # route_eco_hold.tcl
-# Route ECO round 2: setup and hold endpoints under their floors
+# Route ECO round 2: setup and hold endpoints under their floors, and clock
+# pins over the slew guard
 # ============================================================================
 
 set round  2
@@ -83,9 +84,98 @@ if {[llength $under] > 20} {
     error "route_eco: round 2, [llength $under] endpoints under the floor, more than the 20 that this round mends"
 }
 
+# ----------------------------------------------------------------------------
+# Clock pins over the slew guard
+# ----------------------------------------------------------------------------
+
+# The specification holds every register's clock pin to 60 ps of slew. R25's
+# closed database read 63.7 ps at TT on 16 pins of one leaf net of the tree
+# (clknet_3_6__leaf__039485_, u_ingress.rc_spare[*]): its buffer stands in
+# the channel east of bank 1, and the net reaches 17 of its registers in the
+# channel east of bank 2, across the macro. Such a group of pins gets a clone
+# of its leaf buffer, driven from the same upper net and placed among them,
+# so the pins stay at the same level of the tree. The guard is read at the
+# loaded corners (SS is the slowest of them) and lies under the limit for
+# the wires that the incremental route lays. The hold endpoints above are read
+# before, with every net's extracted parasitics.
+set clock_slew_guard_ps 55.0
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $clock_slew_guard_ps} {
+        lappend slow_pins [list $pin $slew]
+    }
+}
+puts "route_eco: round 2, [llength $slow_pins] register clock pins over $clock_slew_guard_ps ps of slew"
+if {[llength $slow_pins] > 40} {
+    error "route_eco: round 2, [llength $slow_pins] clock pins over the guard, more than the 40 that this round mends"
+}
+
 set changed {}
-if {[llength $under] > 0} {
+set joined_nets {}
+set incremental 0
+if {[llength $slow_pins] > 0} {
     global_route -start_incremental
+    set incremental 1
+    # The pins are grouped by their net.
+    array set group {}
+    foreach item $slow_pins {
+        set iterm [sta::sta_to_db_pin [lindex $item 0]]
+        lappend group([[$iterm getNet] getName]) $iterm
+    }
+    set index 0
+    foreach net_name [lsort [array names group]] {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "route_eco: round 2, clock net $net_name has no driving cell"
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        set input_term {}
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { lappend input_term $iterm }
+        }
+        if {[llength $input_term] != 1} {
+            error "route_eco: round 2, clock driver [$source getName] of $net_name is not a buffer"
+        }
+        set upper [[lindex $input_term 0] getNet]
+        set clone_name route_eco_clk_$index
+        set clone [odb::dbInst_create $block $master $clone_name]
+        set clone_net [odb::dbNet_create $block route_eco_clk_net_$index]
+        $clone_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $clone_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        [$clone findITerm [[[lindex $input_term 0] getMTerm] getName]] connect $upper
+        [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group($net_name) {
+            $iterm disconnect
+            $iterm connect $clone_net
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set count [llength $group($net_name)]
+        $clone setOrient [$source getOrient]
+        $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $clone setPlacementStatus PLACED
+        puts "route_eco: round 2, $clone_name ([$master getName]) drives $count clock pins of $net_name from [$upper getName]"
+        lappend changed $clone
+        lappend joined_nets $net $upper
+        incr index
+    }
+    global_connect
+}
+
+if {[llength $under] > 0} {
+    if {!$incremental} {
+        global_route -start_incremental
+        set incremental 1
+    }
     set index 0
     foreach name $under {
         set pin [get_pins $name]
@@ -96,13 +186,22 @@ if {[llength $under] > 0} {
         puts [format "route_eco: round 2, delay cell route_eco_hold_%d in front of %s (%.2f ps before)" $index $name $worst]
         incr index
     }
-    set changed [lsearch -all -inline -glob [lmap inst [changed_cells] {$inst getName}] route_eco_hold_*]
-    set changed [lmap name $changed {$block findInst $name}]
-    puts "route_eco: round 2, [llength $changed] cells added"
-    legalise_and_route $changed
+    set hold_cells_added [lsearch -all -inline -glob [lmap inst [changed_cells] {$inst getName}] route_eco_hold_*]
+    set hold_cells_added [lmap name $hold_cells_added {$block findInst $name}]
+    puts "route_eco: round 2, [llength $hold_cells_added] delay cells added"
+    lappend changed {*}$hold_cells_added
+}
+if {[llength $changed] > 0} {
+    legalise_and_route $changed $joined_nets
 }
 
 finish_round $changed
+
+foreach item $slow_pins {
+    lassign $item pin before
+    puts [format "route_eco: round 2, %s clock slew %.1f ps after (%.1f ps before)" [get_full_name $pin] \
+        [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] $before]
+}
 
 foreach name $under {
     set pin [get_pins $name]
