@@ -77,9 +77,8 @@ simulation among them. Release 1.0.1 (commit aca9795) is the last signed-off
 release, and its databases give SIGNOFF PASS again in R18.
 
 Release 2.0 is the next base-layer revision. The second-pass check is in the
-RTL (frozen at commit 150eb66), and 58 clusters of spare cells (928 cells, 116
-of them scan flops in the chains) are placed for later metal-only fixes
-(Alcor-SMP specification, Spare cells). The outline, the pins and their order,
+RTL (frozen at commit 150eb66), and clusters of spare cells are placed for
+later metal-only fixes (Alcor-SMP specification, Spare cells). The outline, the pins and their order,
 the grid and the bump positions are those of release 1.0.1, so the block's
 footprint on the chip does not change. A later metal-only fix changes the
 block's metal and via masks and leaves its base layers as they are. Every spare
@@ -89,13 +88,24 @@ any flop. Release 2.0's first layout is run R19 (``runs/r19_release_20.rst``).
 Its databases are those of run R22 (``runs/r22_release_20.rst``), and both
 give SIGNOFF PASS in R23, the release run of ``make signoff``. The rows of
 R22 below are its recorded sign-off runs of the closed database (R22
-sign-off) and of the leakage-recovery ECO database (R22 ECO), whose views are
-release 2.0's hand-off views. The clock tree of release 2.0 misses the
-specification's insertion target: the latest ``clk`` register arrives at
-434.9 ps at SS in the project's clock report (mean 392.8 ps, skew 73.2 ps),
-against 387.0 ps in R13. The chip's clock budget for this block takes the
-arrivals of the R22 views, not those of R13 below. Release 2.0's other
-figures in these notes are given in its records.
+sign-off) and of the leakage-recovery ECO database (R22 ECO), whose views
+are release 2.0's hand-off views; the chip's clock budget for this block
+takes their arrivals, not those of R13 below. Its clock tree misses the
+specification's insertion target at 434.9 ps, so release 2.0 is not signed
+off.
+
+Release 2.0.1 repairs release 2.0 in the RTL and the constraints. CTRL.ENABLE
+stops the descriptor stream only between descriptors (Alcor-SMP interface
+specification, Queue), so the clean stop (section Clocks and resets) ends
+whatever the descriptor source is doing, and the macros' setup and hold
+checks are derated by 10 % early and late (Alcor-SMP specification,
+Memories). It is a new layout of every layer on release 2.0's outline, pins,
+grid and bump positions, with 54 clusters of spare cells (864 cells, 108 of them scan flops). It is not
+signed off, and no hand-off views are released for it. Its first databases
+are those of run R25 (``runs/r25_release_201.rst``), a ``make signoff`` from
+a clean checkout: the closed database passes every sign-off check but the
+clock-pin slew (63.7 ps at TT on 16 registers of one leaf net, against
+60 ps), and its rows below are that sign-off run (R25 sign-off).
 
 The worst slacks of the databases, over registers and ports, are listed
 below in ps. No endpoint of any of them fails.
@@ -123,6 +133,10 @@ func setup, R22 ECO         +13.2       +171.2      +247.3
 func hold, R22 ECO          +28.0       +14.8       +7.03
 shift setup, R22 ECO        +676.8      +777.3      +832.2
 shift hold, R22 ECO         +28.0       +14.8       +7.03
+func setup, R25 sign-off    +2.9        +168.3      +242.3
+func hold, R25 sign-off     +25.2       +14.9       +6.96
+shift setup, R25 sign-off   +652.4      +754.5      +808.9
+shift hold, R25 sign-off    +25.2       +14.9       +6.96
 ==========================  ==========  ==========  ==========
 
 The worst slew of the R14 ECO database is 286.6 ps at SS and 287.9 ps at FF,

@@ -38,13 +38,13 @@ Bins                                   1,024 of 0.25, in 8 banks of 128 x 64 bit
 Candidate buffer                       512 entries, in 2 macros of 256 x 34 bits
 Conflict-free 131,072-token row        at most 24,000 cycles (target),
                                        16,935 cycles in the workload run
-Cells and macros                       101,081 cells synthesised, 928 spare
-                                       cells, 10 macros (run R19)
-Core                                   212.22 x 141.48 um (run R19)
-Timing, closed database                setup +12.4 ps at SS, hold +7.05 ps at FF
-                                       (run R22)
-Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,410 cells
-                                       without spares (run R22)
+Cells and macros                       101,073 cells synthesised, 864 spare
+                                       cells, 10 macros (run R25)
+Core                                   212.22 x 141.48 um (run R25)
+Timing, closed database                setup +2.93 ps at SS, hold +6.96 ps at FF
+                                       (run R25)
+Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,314 cells
+                                       without spares (run R25)
 =====================================  =============================================
 
 The ports, the descriptor and result words, the stream framing, the APB
@@ -941,8 +941,8 @@ Scan
 ----
 
 The design is fully scanned in 16 chains of equal length within one flop,
-887 or 888 flops each for the 14,087 flops of the design and the 116 spare
-flops in run R19. The chains are stitched after
+887 or 888 flops each for the 14,087 flops of the design and the 108 spare
+flops in run R25. The chains are stitched after
 placement in placement order, and the spare flops of section Spare cells are
 stitched in with the others. Every scan flop is an ``SDFH`` cell, whose only
 output is QN, so every flop of a chain inverts the shifted data, and the shift
@@ -1005,22 +1005,22 @@ pins on track, which gives 524 rows and a core of 212.22 x 141.48 um
 (30,025 um2). The die adds a 2.16 um margin on every side (216.54 x 145.80 um,
 31,572 um2 against the goal of at most 31,600 um2). The 524 rows hold up to
 13,216 um2 of cells at 0.54. The next row step would give a die of 32,519 um2
-and miss the goal, so the outline is kept in release 2.0.
+and miss the goal, so the outline is kept in releases 2.0 and 2.0.1.
 
-The netlist of release 2.0, with the second-pass check, has 101,081 cells of
-13,103.4 um2 and fills the core to (13,103.4 + 2,997.3) / 30,025 = 0.5362
-without spare cells (run R19). The room left up to 0.54 holds the spare cells
-of section Spare cells. The floorplan script derives the band widths from the
-per-unit areas of the synthesis report, scaled to the netlist's cell area, as
-listed below for run R19. The spare cells are not counted in the bands.
+The netlist of release 2.0.1 has 101,073 cells of 13,107.8 um2 and fills the
+core to (13,107.8 + 2,997.3) / 30,025 = 0.5364 without spare cells (run
+R25). The room left up to 0.54 holds the spare cells of section Spare cells.
+The floorplan script derives the band widths from the per-unit areas of the
+synthesis report, scaled to the netlist's cell area, as listed below for run
+R25. The spare cells are not counted in the bands.
 
 ================  ==================  ===================  ======================
 Band              Synthesised area    Density              x range (um)
 ================  ==================  ===================  ======================
-west              2,730.6 um2         0.501                2.16 to 40.66
-centre            4,856.2 um2         0.501                40.66 to 129.82
-east              5,516.6 um2         0.501                129.82 to 214.38
-core (W x H)      13,103.4 um2        0.536                212.22 x 141.48
+west              2,732.1 um2         0.502                2.16 to 40.66
+centre            4,856.2 um2         0.501                40.66 to 129.76
+east              5,519.5 um2         0.501                129.76 to 214.38
+core (W x H)      13,107.8 um2        0.536                212.22 x 141.48
 ================  ==================  ===================  ======================
 
 Bands
@@ -1182,27 +1182,27 @@ Grid and pitch
 
 The pool takes the room that the outline leaves up to the starting
 utilisation of 0.54 (section Core size), which is
-0.54 x 30,025 - 13,103.4 - 2,997.3 = 112.7 um2 in run R19. The spare cells are
+0.54 x 30,025 - 13,107.8 - 2,997.3 = 108.3 um2 in run R25. The spare cells are
 counted in the starting utilisation. Every regular grid over the core with a
 pitch of at most 25 um in both directions is considered, and a point whose
 cluster would touch a macro's keep-out (its halo of 1.08 um) is left out. The
 grid with the most clusters that fit the room is taken, and of two such grids
-the one with the squarer pitch. The floorplan of run R19 gave the pool below.
+the one with the squarer pitch. The floorplan of run R25 gave the pool below.
 
 ======================  ================================================
-Item                    Run R19
+Item                    Run R25
 ======================  ================================================
-grid                    13 x 6 points, pitch 16.32 x 23.58 um
-clusters                58
-spare cells             928, of them 116 scan flops
-spare area              112.5 um2
-starting utilisation    0.5362 without spares, 0.5400 with spares
+grid                    11 x 6 points, pitch 19.29 x 23.58 um
+clusters                54
+spare cells             864, of them 108 scan flops
+spare area              104.7 um2
+starting utilisation    0.5364 without spares, 0.5399 with spares
 ======================  ================================================
 
-The centre channel, which holds the steering and merging, has 16 clusters on
-four grid rows. The two middle rows cross the channel with six clusters each,
-and the rows beside the bank rows have two each, west of banks 0 and 3 in the
-north and west of banks 4 and 7 in the south.
+The centre channel, which holds the steering and merging, has 18 clusters on
+six grid rows. The two middle rows cross the channel with five clusters each,
+and each other row has two, between banks 1 and 2 and between banks 2 and 3 in
+the north and between banks 5 and 6 and between banks 6 and 7 in the south.
 
 Build rules
 -----------

@@ -76,6 +76,16 @@ R22   3a4f79a  route ECO     +12.4   0        +7.1 (FF)   n/a          0       7
 R22   1bb242a  leakage ECO   +13.2   0        +7.03 (FF)  n/a          n/a     RVT 32.0 %, no spare
 R22   1bb242a  sign-off      +12.4   0        +7.05 (FF)  n/a          0       recorded; stale rows
 R23   b127c90  sign-off      +12.4   0        +7.05 (FF)  n/a          0       PASS, PASS
+R25   efb1a5d  synthesis     n/a     n/a      n/a         n/a          n/a     101,073 cells
+R25   efb1a5d  placement     +15.8   0        -13.7       n/a          n/a     13,135 um2, 864 spares
+R25   efb1a5d  clock tree    -108.0  -4,165   -2.7        n/a          n/a     scan free
+R25   efb1a5d  global route  -27.0   -81.7    +5.0        0            n/a     lg_last via hold9793
+R25   efb1a5d  detail route  -22.9   -82.3    -5.1        n/a          0       eight passes, 73 min
+R25   efb1a5d  route ECO     -4.7    -9.0     +7.0        n/a          0       round 1, 93 hold cells
+R25   efb1a5d  route ECO     +2.9    0        +7.0        n/a          0       round 2, 21 cells SLVT
+R25   efb1a5d  leakage ECO   +3.2    0        +6.96 (FF)  n/a          n/a     RVT 32.0 %, no spare
+R25   efb1a5d  sign-off      +2.9    0        +6.96 (FF)  n/a          0       FAIL clocks (slew)
+R26   6be75ae  route ECO     +2.9    0        -8.2 (FF)   n/a          0       clock clone; stopped
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -105,6 +115,9 @@ R22, the route ECO's fix, the leakage ECO and the recorded sign-off of release 2
 release 2.0's ``make signoff`` comparing with that record, are in ``r22_release_20.rst``; the RTL column of R22's
 clock-tree trials gives the flow commit that their scratch copy of the stage started from (not committed), and
 the others the flow commit of each stage.
+R24 (lost with its machine), R25, release 2.0.1's ``make signoff`` from a clean checkout, and R26, its route ECO
+round 2 again with the clock-pin slew mend, are in ``r25_release_201.rst``; R25's sign-off row is its closed
+database's run, and R26's row the round's own report (hold at FF).
 R18, release 1.1's ``make signoff`` of the three databases in the same build, is in
 ``r18_release_11.rst``; its row gives the sign-off run of the second-pass check ECO database and the
 verdicts of the three runs (closed, leakage-recovery ECO, second-pass check ECO, one ``tool:`` item open). Slack at the clock tree and global
