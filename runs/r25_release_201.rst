@@ -155,6 +155,12 @@ R25's parasitics, so it did not mend them. R26 was stopped after round 2: a
 database with hold misses at FF cannot pass sign-off, and the rest of the run
 would have ended after the session's hand-in.
 
+The project's clock report on R26's round-2 database (placement parasitics
+at SS, ``r26_clock_report.txt`` beside this record) reads 431.6 ps at the
+latest ``clk`` register (mean 392.2 ps, skew 68.2 ps, port registers up to
+431.4 ps), against the specification's 400 ps: the clock-tree stage's script is
+release 2.0's, which read 434.9 ps.
+
 Next step: the round's hold repair must read the endpoints after the clone's
 route, so a third round (or a second pass of round 2 on its routed result)
 puts delay cells in front of the ``rc_head`` pins that fall under the floor.

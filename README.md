@@ -8,7 +8,7 @@ instances go on the chip.
 
 ![Routed layout of release 2.0.1 (R25's closed database): macros in blue, spare-cell clusters in magenta, power straps in red](runs/layout_routed_r25.png)
 
-**Release 2.0.1 is not signed off. In R25, one `make signoff` of commit efb1a5d from a clean checkout, the closed database gives SIGNOFF FAIL on one check, `clocks`: a register clock-pin slew of 63.7 ps at TT against 60 ps, on 16 pins of one leaf net; every other check passes. Route ECO round 2 now mends that net (commit 6be75ae, 15 ps in R26), but its clone clocks nine registers earlier and leaves hold at -8.2 ps at FF, so R26 was stopped after that round. The clock insertion target (434.9 ps against 400 ps in release 2.0) has not been measured on release 2.0.1.**
+**Release 2.0.1 is not signed off. In R25, one `make signoff` of commit efb1a5d from a clean checkout, the closed database gives SIGNOFF FAIL on one check, `clocks`: a register clock-pin slew of 63.7 ps at TT against 60 ps, on 16 pins of one leaf net; every other check passes. Route ECO round 2 now mends that net (commit 6be75ae, 15 ps in R26), but its clone clocks nine registers earlier and leaves hold at -8.2 ps at FF, so R26 was stopped after that round. The own clock report reads a clock insertion delay of 431.6 ps against 400 ps on R26's round-2 database, as in release 2.0 (434.9 ps).**
 It repairs release 2.0: CTRL.ENABLE stops the descriptor stream only between descriptors, so the clean stop ends
 with BUSY 0 wherever ENABLE is cleared (interface specification, Queue), and the macros' setup and hold checks
 carry the specification's 10 % derate (specification, Memories). It is a new layout of every layer on release
@@ -43,7 +43,7 @@ sign-off and release run (`runs/r22_release_20.rst`). "CI" is `make test` of the
 | Coverage, mutants | 90 %; 26 of 30, 14 of 20 | 100 % lines, 99.4 % branches; mutants 28 of 30, control 18 of 20, R25 | 100 %, 99.4 %; 28 of 30, 18 of 20 |
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass on the closed database, R25; faults 7 of 7 | all pass; faults 6 of 6 |
 | Clock pins | slew at most 60 ps (specification) | **63.7 ps at TT on 16 pins, failed** (R25 closed); port skew 36.3 ps | 36.4 ps; port skew 34.2 ps |
-| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | insertion not measured (own clock report not run on R25's databases); skew 76.0 ps in sign-off's clocks figures, R25 | insertion 434.9 ps, missed; skew 73.2 ps |
+| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 431.6 ps, missed**, skew 68.2 ps (own clock report on R26's round-2 database, `runs/r26_clock_report.txt`); skew 76.0 ps in R25's sign-off | insertion 434.9 ps, missed; skew 73.2 ps |
 | DRC, LVS, routing | clean | clean on the closed database (drc on its 66 windows, lvs, routing), R25 | clean (seeds 1 to 4 pass on the ECO database) |
 | Clean stop, ENABLE cleared inside a descriptor | BUSY falls (integration notes, Clocks and resets) | four stops in the `apb` run pass at 16 and 8 lanes, CI; fault `enable_every_beat` fails that run | hangs with BUSY 1 |
 
@@ -60,10 +60,10 @@ Open, in `signoff/pending` with its cause and next step:
   across the macro. Route ECO round 2's clone of that buffer among them gives 14.6 to 15.3 ps (R26), but clocks
   them earlier (`rc_spare[7]` 57.5 ps before the `u_ingress.rc_head[7]` that it feeds, at FF), and nine such paths
   read -8.2 to -0.5 ps of hold at FF (R26, `runs/r26_route_eco_round2.txt`). Next: hold repair read after the clone's route.
-- Clock insertion 434.9 ps in release 2.0 (at most 400, specification) after six attempts
-  (`runs/r20_clock_tree.rst`, `runs/r22_release_20.rst`): the spread inside one gated branch and the tree
-  builder's overshooting delay chains. The own clock report has not run on release 2.0.1's databases.
-- Release 2.0.1's leakage-recovery ECO database: not signed off, and the own checks (clock report, scan shift,
+- Clock insertion 431.6 ps (at most 400, specification; own clock report on R26's round-2 database; 434.9 ps in
+  release 2.0) after six attempts (`runs/r20_clock_tree.rst`, `runs/r22_release_20.rst`): the spread inside one
+  gated branch and the tree builder's overshooting delay chains.
+- Release 2.0.1's leakage-recovery ECO database: not signed off, and the own checks (scan shift,
   Vt share, ECO leakage, floorplan checks, reset X check, crossing check, east latency) not run on it.
 
 Earlier releases are rebuilt from their own commits:
