@@ -151,9 +151,9 @@ feeds through two gates, ``u_ingress.rc_head[7]`` on the old leaf net, at
 251.7 ps, so that path reads -8.2 ps of hold. Nine such ``rc_spare[i]`` to
 ``rc_head[i]`` paths read -8.2 to -0.5 ps at FF (``r26_route_eco_round2.txt``
 beside this record). The round reads its hold endpoints before the clone, on
-R25's parasitics, so it did not mend them. R26 was stopped after round 2: a
-database with hold misses at FF cannot pass sign-off, and the rest of the run
-would have ended after the session's hand-in.
+R25's parasitics, so it did not mend them. R26 was stopped after round 2,
+since a database with hold misses at FF cannot pass sign-off; the stages
+after it did not run.
 
 The project's clock report on R26's round-2 database (placement parasitics
 at SS, ``r26_clock_report.txt`` beside this record) reads 431.6 ps at the
