@@ -46,16 +46,21 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamps,flow/route.tcl)
 
 # The last timing misses are repaired on the extracted routed database, and
 # only the nets that the repair touches are routed again.
-route-eco: $(BUILD_DIR)/5_2_route_eco.odb
+route-eco: $(BUILD_DIR)/5_3_route_eco.odb
 
-# Round 2 takes the hold endpoints that round 1's route leaves under the
-# floor. Each round runs again where its detailed route stops on a pin
-# without an access point (scripts/route_eco_run.sh).
+# Round 2 takes the hold and setup endpoints that round 1's route leaves
+# under their floors, and the register clock pins over the slew guard; round
+# 3 the hold endpoints that round 2's route and clock-buffer clones leave
+# under the floor. Each round runs again where its detailed route stops on a
+# pin without an access point (scripts/route_eco_run.sh).
 $(BUILD_DIR)/5_2_1_route_eco.odb: $(BUILD_DIR)/5_route.odb $(call stamps,flow/route_eco.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
 	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_1_route_eco flow/route_eco.tcl $(ROUTE_THREADS) $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_2_1_route_eco.odb $(call stamps,flow/route_eco_hold.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
 	scripts/route_eco_run.sh $(LOGS_DIR) 5_2_route_eco flow/route_eco_hold.tcl $(ROUTE_THREADS) $(BUILD_DIR)/5_2_1_route_eco.odb
+
+$(BUILD_DIR)/5_3_route_eco.odb: $(BUILD_DIR)/5_2_route_eco.odb $(call stamps,flow/route_eco_round3.tcl flow/route_eco_common.tcl scripts/route_eco_run.sh)
+	scripts/route_eco_run.sh $(LOGS_DIR) 5_3_route_eco flow/route_eco_round3.tcl $(ROUTE_THREADS) $(BUILD_DIR)/5_2_route_eco.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -63,7 +68,7 @@ $(BUILD_DIR)/5_2_route_eco.odb: $(BUILD_DIR)/5_2_1_route_eco.odb $(call stamps,f
 
 final: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_2_route_eco.odb $(call stamps,flow/final.tcl flow/stream.py)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_3_route_eco.odb $(call stamps,flow/final.tcl flow/stream.py)
 	$(call run,$(OPENROAD) flow/final.tcl,6_final)
 	$(call run,$(PYTHON_EXE) scripts/layout_image.py $(BUILD_DIR)/6_final.def $(REPORTS_DIR)/6_final.png 750 500 wires,6_image)
 

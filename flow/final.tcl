@@ -7,7 +7,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set corners  ss
 source $flow_dir/corners.tcl
 
-read_db $results_dir/5_2_route_eco.odb
+read_db $results_dir/5_3_route_eco.odb
 
 set block [ord::get_db_block]
 
