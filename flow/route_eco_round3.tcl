@@ -52,15 +52,23 @@ if {[llength $under] > 0} {
         set before_hold  [get_property $pin slack_min]
         set before_setup [get_property $pin slack_max]
         set net [get_nets -of_objects $pin]
-        set cell_name route_eco_r3_hold_$index
+        # insert_buffer may append a number to the names it is given, so the
+        # new cell is found by its prefix, which the separator keeps unique.
         insert_buffer -buffer_cell [lindex $hold_cells 0] -net $net -load_pins $pin \
-            -buffer_name $cell_name -net_name route_eco_r3_hold_net_$index
+            -buffer_name route_eco_r3_hold_${index}_ -net_name route_eco_r3_hold_net_${index}_
+        set found [lsearch -all -inline -glob [lmap inst [changed_cells] {$inst getName}] route_eco_r3_hold_${index}_*]
+        if {[llength $found] != 1} {
+            error "route_eco: round 3, [llength $found] new cells named route_eco_r3_hold_${index}_* in front of $name"
+        }
+        set cell_name [lindex $found 0]
         set inst [get_cells $cell_name]
         # The delay cells are tried from the shortest; the first that gives
         # the margin with the reserve and keeps setup over its floor stays.
         set chosen ""
+        # Each corner loads its own library, so a master names one lib cell
+        # a corner, and the first stands for them all.
         foreach master $hold_cells {
-            replace_cell $inst [get_lib_cells */$master]
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
             set hold  [get_property [get_pins $name] slack_min]
             set setup [get_property [get_pins $name] slack_max]
             puts [format "route_eco: round 3, %s with %s: hold %.2f ps, setup %.2f ps" $name $master $hold $setup]
@@ -71,7 +79,7 @@ if {[llength $under] > 0} {
         if {$chosen eq ""} {
             error "route_eco: round 3, no delay cell in front of $name keeps setup over $setup_floor_ps ps"
         }
-        replace_cell $inst [get_lib_cells */$chosen]
+        replace_cell $inst [lindex [get_lib_cells */$chosen] 0]
         set hold [get_property [get_pins $name] slack_min]
         if {$hold < $hold_floor_ps} {
             error [format "route_eco: round 3, %s reaches only %.2f ps of hold with %s" $name $hold $chosen]
