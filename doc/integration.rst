@@ -100,12 +100,19 @@ specification, Queue), so the clean stop (section Clocks and resets) ends
 whatever the descriptor source is doing, and the macros' setup and hold
 checks are derated by 10 % early and late (Alcor-SMP specification,
 Memories). It is a new layout of every layer on release 2.0's outline, pins,
-grid and bump positions, with 54 clusters of spare cells (864 cells, 108 of them scan flops). It is not
-signed off, and no hand-off views are released for it. Its first databases
-are those of run R25 (``runs/r25_release_201.rst``), a ``make signoff`` from
-a clean checkout: the closed database passes every sign-off check but the
-clock-pin slew (63.7 ps at TT on 16 registers of one leaf net, against
-60 ps), and its rows below are that sign-off run (R25 sign-off).
+grid and bump positions, with 54 clusters of spare cells (864 cells, 108 of them scan flops). Its
+databases are those of run R27 (``runs/r27_release_201.rst``), built in one
+folder from R25's clean checkout on (``runs/r25_release_201.rst``), and both
+give SIGNOFF PASS. The rows of R27 below are its recorded sign-off runs of
+the closed database (R27 sign-off) and of the leakage-recovery ECO database
+(R27 ECO), whose views are release 2.0.1's hand-off views; the chip's clock
+budget for this block takes their arrivals. Their mean ``clk`` arrival at the
+registers is 337.9 ps at SS, 259.5 ps at TT and 219.6 ps at FF, and
+``apb_pclk``'s 129.9, 96.9 and 79.9 ps (R27 sign-off), with the port
+registers of ``clk`` within 36.3 ps of the mean and a clock-pin slew of
+34.4 ps at TT. Its clock tree misses the specification's insertion target at
+431.6 ps (the project's clock report on R27's closed database), so release
+2.0.1 is not signed off.
 
 The worst slacks of the databases, over registers and ports, are listed
 below in ps. No endpoint of any of them fails.
@@ -133,10 +140,14 @@ func setup, R22 ECO         +13.2       +171.2      +247.3
 func hold, R22 ECO          +28.0       +14.8       +7.03
 shift setup, R22 ECO        +676.8      +777.3      +832.2
 shift hold, R22 ECO         +28.0       +14.8       +7.03
-func setup, R25 sign-off    +2.9        +168.3      +242.3
-func hold, R25 sign-off     +25.2       +14.9       +6.96
-shift setup, R25 sign-off   +652.4      +754.5      +808.9
-shift hold, R25 sign-off    +25.2       +14.9       +6.96
+func setup, R27 sign-off    +2.9        +168.7      +242.6
+func hold, R27 sign-off     +25.2       +14.9       +6.96
+shift setup, R27 sign-off   +652.4      +754.5      +808.9
+shift hold, R27 sign-off    +25.2       +14.9       +6.96
+func setup, R27 ECO         +3.2        +168.0      +242.2
+func hold, R27 ECO          +25.1       +14.8       +6.96
+shift setup, R27 ECO        +549.3      +698.2      +778.3
+shift hold, R27 ECO         +25.1       +14.8       +6.96
 ==========================  ==========  ==========  ==========
 
 The worst slew of the R14 ECO database is 286.6 ps at SS and 287.9 ps at FF,

@@ -42,9 +42,9 @@ Cells and macros                       101,073 cells synthesised, 864 spare
                                        cells, 10 macros (run R25)
 Core                                   212.22 x 141.48 um (run R25)
 Timing, closed database                setup +2.93 ps at SS, hold +6.96 ps at FF
-                                       (run R25)
-Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,314 cells
-                                       without spares (run R25)
+                                       (run R27)
+Vt mix after leakage recovery          RVT 32.0 %, SLVT 6.0 % of 105,327 cells
+                                       without spares (run R27)
 =====================================  =============================================
 
 The ports, the descriptor and result words, the stream framing, the APB
