@@ -129,9 +129,10 @@ clean:
 # Own checks
 # ----------------------------------------------------------------------------
 
-VT_DB     ?= $(BUILD_DIR)/3_place.odb
-VT_FLAGS  ?=
-CLOCK_DB  ?= $(BUILD_DIR)/4_cts.odb
+VT_DB      ?= $(BUILD_DIR)/3_place.odb
+VT_FLAGS   ?=
+CLOCK_DB   ?= $(BUILD_DIR)/4_cts.odb
+CLOCK_SPEF ?=
 
 .PHONY: xcheck vt-share clock-report east-latency
 
@@ -145,7 +146,7 @@ vt-share:
 	$(PYTHON_EXE) scripts/vt_share.py $(VT_DB) $(VT_FLAGS)
 
 clock-report:
-	CLOCK_DB=$(CLOCK_DB) openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Eight-lane runs

@@ -7,6 +7,10 @@ set script_dir [file dirname [file normalize [info script]]]
 set database   [expr {[info exists ::env(CLOCK_DB)]  ? $::env(CLOCK_DB)  : "build/alcor_smp/4_cts.odb"}]
 set sdc        [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/alcor_smp_func.sdc"}]
 
+# A routed database may be read with its extracted SPEF at SS (CLOCK_SPEF) in
+# place of the placement estimate of the clock wires.
+set spef       [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? $::env(CLOCK_SPEF) : ""}]
+
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
@@ -39,7 +43,7 @@ if {[catch {
     # Design at SS
     # ------------------------------------------------------------------------
 
-    foreach file [list $database $sdc] {
+    foreach file [concat [list $database $sdc] [expr {$spef eq "" ? {} : [list $spef]}]] {
         if {![file exists $file]} {
             finish FAIL "missing $file"
         }
@@ -84,7 +88,13 @@ if {[catch {
     # The tree routes on M5 and above, and the platform's clock wire figure
     # has about 2.7 times the resistance of M5.
     set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    if {$spef eq ""} {
+        estimate_parasitics -placement
+        set parasitics "placement parasitics"
+    } else {
+        read_spef $spef
+        set parasitics "extracted parasitics of $spef"
+    }
 
     # ------------------------------------------------------------------------
     # Clock pins by group
@@ -124,7 +134,7 @@ if {[catch {
     # Arrivals
     # ------------------------------------------------------------------------
 
-    puts "$database at SS, propagated, placement parasitics, late arrivals in ps"
+    puts "$database at SS, propagated, $parasitics, late arrivals in ps"
     puts [format "%-9s %-15s %6s %7s %7s %7s %7s" clock sinks pins min mean max skew]
     foreach {clock group pins} [list clk      registers      $registers(clk) \
                                      clk      macros         $macro_pins \
