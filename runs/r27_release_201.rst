@@ -117,6 +117,15 @@ The clock report on the closed database fails, as in R26::
 So ``make signoff`` ends with SIGN-OFF TARGET FAIL: clock_report. The clock
 tree is release 2.0's stage; round 3 adds data cells only.
 
+That check estimates the clock wires from the placement. Commit c1bed7d lets
+the report read a routed database's extracted SPEF instead (``make
+clock-report CLOCK_SPEF=...``; ``make signoff``'s own check is unchanged).
+On R27's closed database with ``6_final_ss.spef`` it reads 409.3 ps at the
+latest register (mean 365.2 ps, skew 82.1 ps, port registers up to
+395.1 ps), and still fails; with a SPEF path that does not exist it fails
+with "missing". Both readings are in ``r27_clock_report.txt`` beside this
+record.
+
 A run before R27
 ----------------
 

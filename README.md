@@ -45,7 +45,7 @@ databases.
 | Coverage, mutants | 90 %; 26 of 30, 14 of 20 | 100 % lines, 99.4 % branches; mutants 28 of 30, control 18 of 20 | 100 %, 99.4 %; 28 of 30, 18 of 20 |
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass on both databases; faults 7 of 7 | all pass; faults 6 of 6 |
 | Clock pins | slew at most 60 ps (specification) | 34.4 ps at TT, closed and ECO; port skew 36.3 ps | 36.4 ps; port skew 34.2 ps |
-| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 431.6 ps, missed**, skew 68.2 ps (own clock report on the closed database); skew 76.0 ps in sign-off | insertion 434.9 ps, missed; skew 73.2 ps |
+| Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 431.6 ps, missed**, skew 68.2 ps (own clock report on the closed database, placement estimate of the clock wires); 409.3 ps and 82.1 ps with its extracted SPEF (`runs/r27_clock_report.txt`); skew 76.0 ps in sign-off | insertion 434.9 ps, missed; skew 73.2 ps |
 | DRC, LVS, routing | clean | clean on both databases (drc on the deck's windows, lvs, routing) | clean (seeds 1 to 4 pass on the ECO database) |
 | Clean stop, ENABLE cleared inside a descriptor | BUSY falls (integration notes, Clocks and resets) | four stops in the `apb` run pass at 16 and 8 lanes, CI; fault `enable_every_beat` fails that run | hangs with BUSY 1 |
 
@@ -62,8 +62,8 @@ cells. No `tool:` row is left.
 
 Open, in `signoff/pending` with its cause and next step:
 
-- Clock insertion 431.6 ps (at most 400, specification; own clock report on R27's closed database; 434.9 ps in
-  release 2.0) after six attempts (`runs/r20_clock_tree.rst`, `runs/r22_release_20.rst`): the spread inside one
+- Clock insertion 431.6 ps (at most 400, specification; own clock report on R27's closed database, 409.3 ps with
+  its extracted SPEF in place of the placement estimate; 434.9 ps in release 2.0) after six attempts (`runs/r20_clock_tree.rst`, `runs/r22_release_20.rst`): the spread inside one
   gated branch and the tree builder's overshooting delay chains. `make signoff` therefore ends with SIGN-OFF
   TARGET FAIL: clock_report.
 
@@ -106,7 +106,7 @@ synthesis to both databases, runs the sign-off and every own check, and takes ho
 | `make synth`, `floorplan`, `global-place`, `place`, `scan`, `cts`, `global-route`, `route`, `route-eco`, `final`, `views` | the flow stages with their checkpoints in `build/alcor_smp/` |
 | `make eco`, `eco-views`, `eco-timing`, `eco-vt`, `eco-power` | the leakage-recovery ECO, its hand-off views, timing, Vt share and leakage |
 | `make logic-check [LOGIC_STAGE=3_scan]` | sign-off's logic checks before layout, or on the placed, scan-stitched database |
-| `make scan-shift`, `scan-shift-placed`, `check-floorplan`, `vt-share`, `clock-report`, `xcheck`, `east-latency` | own checks |
+| `make scan-shift`, `scan-shift-placed`, `check-floorplan`, `vt-share`, `clock-report [CLOCK_DB=... CLOCK_SPEF=...]`, `xcheck`, `east-latency` | own checks |
 
 The tools are the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs off), Yosys with
 read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3.11 with pytest, and the ASAP7 platform in
