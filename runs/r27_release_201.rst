@@ -126,6 +126,13 @@ latest register (mean 365.2 ps, skew 82.1 ps, port registers up to
 with "missing". Both readings are in ``r27_clock_report.txt`` beside this
 record.
 
+A probe (not committed) listed the registers over 385 ps on that SPEF: 2,487
+of them, the latest all ``u_egress.entry[*][*]`` on the leaf nets below the
+egress entry clock gates (``clknet_leaf_*__038157_`` to ``__038167_``, 20
+registers a leaf), up to 409.3 ps at ``u_egress.entry[0][250]``. The miss is
+therefore a whole gated branch, not a few registers on a long leaf wire, and
+an ECO of the kind of round 2 would not mend it.
+
 A run before R27
 ----------------
 
