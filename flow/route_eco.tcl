@@ -3,11 +3,9 @@
 # Timing ECO on the routed database of alcor_smp, round 1
 # ============================================================================
 
-# The ECO runs in three sessions, since each round ends in a detailed route.
+# The ECO runs in two sessions, since each round ends in a detailed route.
 # Round 1 repairs the routed database (this script); round 2
-# (route_eco_hold.tcl) mends the endpoints that round 1's route leaves under
-# their floors and the register clock pins over the slew guard; round 3
-# (route_eco_round3.tcl) mends the hold endpoints that round 2's route leaves
+# (route_eco_hold.tcl) mends the hold endpoints that round 1's route leaves
 # under the floor.
 set round  1
 set input  5_route

@@ -144,6 +144,11 @@ database that R26's stopped final stage had left (round 2's routing), from
 ``rc_head[7]``), and clocks passed. Its ECO run was stopped. No figure of it
 stands in the other documents.
 
+The header of ``flow/route_eco.tcl`` (round 1) still speaks of two rounds;
+it is kept as R27 ran it, since any change to that file makes a build redo
+the route ECO from round 1. Round 3 is described in its own script and in
+``flow/backend.mk``.
+
 CI
 --
 
