@@ -103,7 +103,8 @@ Memories). It is a new layout of every layer on release 2.0's outline, pins,
 grid and bump positions, with 54 clusters of spare cells (864 cells, 108 of them scan flops). Its
 databases are those of run R27 (``runs/r27_release_201.rst``), built in one
 folder from R25's clean checkout on (``runs/r25_release_201.rst``), and both
-give SIGNOFF PASS. The rows of R27 below are its recorded sign-off runs of
+give SIGNOFF PASS, in R27 and again in R28, which compares them with R27's
+record. The rows of R27 below are its recorded sign-off runs of
 the closed database (R27 sign-off) and of the leakage-recovery ECO database
 (R27 ECO), whose views are release 2.0.1's hand-off views; the chip's clock
 budget for this block takes their arrivals. Their mean ``clk`` arrival at the

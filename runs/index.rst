@@ -89,6 +89,7 @@ R26   6be75ae  route ECO     +2.9    0        -8.2 (FF)   n/a          0       c
 R27   3542315  route ECO     +2.9    0        +7.0        n/a          0       round 3, 12 delay cells
 R27   3542315  leakage ECO   +3.2    0        +6.96 (FF)  n/a          n/a     RVT 32.0 %, no spare
 R27   3542315  sign-off      +2.9    0        +6.96 (FF)  n/a          0       PASS, PASS; recorded
+R28   f5b1860  sign-off      +2.9    0        +6.96 (FF)  n/a          0       PASS, PASS; compared
 ====  =======  ============  ======  =======  ==========  ===========  ======  ====================
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_first_placement.rst``,
@@ -121,9 +122,10 @@ the others the flow commit of each stage.
 R24 (lost with its machine), R25, release 2.0.1's ``make signoff`` from a clean checkout, and R26, its route ECO
 round 2 again with the clock-pin slew mend, are in ``r25_release_201.rst``; R25's sign-off row is its closed
 database's run, and R26's row the round's own report (hold at FF).
-R27, route ECO round 3 and every later stage of release 2.0.1 in R25's clone, is in ``r27_release_201.rst``;
-its sign-off row gives the closed database's run and the verdicts of both runs, and its RTL column the flow
-commit of round 3.
+R27, route ECO round 3 and every later stage of release 2.0.1 in R25's clone, and R28, release 2.0.1's
+``make signoff`` comparing with R27's record there, are in ``r27_release_201.rst``; their sign-off rows give the
+closed database's run and the verdicts of both runs, R27's RTL column the flow commit of round 3, and R28's
+the commit it ran.
 R18, release 1.1's ``make signoff`` of the three databases in the same build, is in
 ``r18_release_11.rst``; its row gives the sign-off run of the second-pass check ECO database and the
 verdicts of the three runs (closed, leakage-recovery ECO, second-pass check ECO, one ``tool:`` item open). Slack at the clock tree and global

@@ -1,5 +1,5 @@
 =========================================================================
-R27: release 2.0.1, route ECO round 3 and both sign-off runs
+R27 and R28: release 2.0.1, route ECO round 3 and its sign-off
 =========================================================================
 
 R27 is ``make -j 3 signoff SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record`` in the
@@ -149,8 +149,35 @@ it is kept as R27 ran it, since any change to that file makes a build redo
 the route ECO from round 1. Round 3 is described in its own script and in
 ``flow/backend.mk``.
 
+R28
+---
+
+R28 is ``make -j 3 signoff SIGNOFF_JOBS=6`` in the same clone and build
+folder at commit f5b1860, from 05:34 UTC on 2026-12-25, without
+``--record``, so that both runs compare with the figures that R27 recorded.
+The flow's files are those of 3542315, so make found every stage up to date
+and ran only the sign-off and the own checks:
+
+- closed database: SIGNOFF PASS, 30 passed (record 19 of 19), 1,529 s;
+- leakage-recovery ECO database: SIGNOFF PASS, 30 passed (record 19 of 19),
+  1,328 s;
+- own checks, 194 s: all pass but the clock report (431.6 ps, at most 400),
+  so ``make signoff`` ended with SIGN-OFF TARGET FAIL: clock_report.
+
+DRC seeds
+---------
+
+The deck judges 66 of its 330 windows in a run, chosen by the seed. Seeds 1
+to 4 ran on R27's leakage-recovery ECO database (``signoff run
+signoff/alcor_smp_eco.toml -D results=build/alcor_smp --only drc --seed N
+-j 1``, side by side from 05:16 UTC, 2,518 to 2,563 s each): drc passed, 3
+of 3 items, in all four. The report does not name the windows, so the four
+runs give no coverage figure.
+
 CI
 --
 
-``.ci/run`` on a clean clone of 3542315 with an empty HOME (``THREADS=4
-SIGNOFF_JOBS=2``), 04:02 to 04:20 UTC: 11 passed, 0 failed.
+``.ci/run`` on clean clones with an empty HOME (``THREADS=4
+SIGNOFF_JOBS=2``): at 3542315, 04:02 to 04:20 UTC, 11 passed, 0 failed; at
+46b3958, 05:15 to 05:33 UTC, 11 passed, 0 failed; at f5bd111, 05:33 to
+06:03 UTC (beside the DRC seeds and R28), 11 passed, 0 failed.

@@ -8,13 +8,13 @@ instances go on the chip.
 
 ![Routed layout of release 2.0.1 (R27's closed database): macros in blue, spare-cell clusters in magenta, power straps in red](runs/layout_routed_r27.png)
 
-**Release 2.0.1 is not signed off: both its databases give SIGNOFF PASS, but its clock insertion delay is 431.6 ps against the specification's 400 ps (own clock report), as in release 2.0 (434.9 ps). In R27, the `make signoff` of commit 3542315 in the build folder of R25 and R26, the closed database and the leakage-recovery ECO database (the hand-off) pass every sign-off check, with hold +6.96 ps at FF in both modes and setup +2.93 and +3.20 ps at SS; every own check but the clock report passes.**
+**Release 2.0.1 is not signed off: both its databases give SIGNOFF PASS, but its clock insertion delay is 431.6 ps against the specification's 400 ps (own clock report), as in release 2.0 (434.9 ps). In R27, the `make signoff` of commit 3542315 in the build folder of R25 and R26, the closed database and the leakage-recovery ECO database (the hand-off) pass every sign-off check, with hold +6.96 ps at FF in both modes and setup +2.93 and +3.20 ps at SS; every own check but the clock report passes. R28, `make signoff` of commit f5b1860 in that build, compares both databases with R27's record: SIGNOFF PASS and SIGNOFF PASS.**
 It repairs release 2.0: CTRL.ENABLE stops the descriptor stream only between descriptors, so the clean stop ends
 with BUSY 0 wherever ENABLE is cleared (interface specification, Queue), and the macros' setup and hold checks
 carry the specification's 10 % derate (specification, Memories). It is a new layout of every layer on release
 2.0's outline, pins, grid and bump positions, with 54 clusters of spare cells for later metal-only fixes
 (specification, Spare cells). The records are `runs/r25_release_201.rst` (R24 to R26) and `runs/r27_release_201.rst`
-(R27). Release 2.0 (commit b127c90, runs R22 and R23) is not signed off: its clock insertion delay is 434.9 ps
+(R27 and R28). Release 2.0 (commit b127c90, runs R22 and R23) is not signed off: its clock insertion delay is 434.9 ps
 against 400 ps. Release 1.0.1 (commit aca9795, run R14) is the last signed-off release; release 1.1 (commit
 d1307c6, run R18) is released and not signed off.
 
@@ -22,7 +22,8 @@ d1307c6, run R18) is released and not signed off.
 
 R25 is release 2.0.1's `make signoff` from a clean checkout of commit efb1a5d (`runs/r25_release_201.rst`); R26
 ran route ECO round 2 again in its build folder with commit 6be75ae, and R27 ran route ECO round 3 and every later
-stage there with commit 3542315, on R26's round-2 database (`runs/r27_release_201.rst`). "closed"
+stage there with commit 3542315, on R26's round-2 database; R28 is `make signoff` of commit f5b1860 in the same
+build, comparing with R27's record (`runs/r27_release_201.rst`). "closed"
 is the sign-off of the closed database, "ECO" that of the leakage-recovery ECO database (the hand-off). R22 and R23
 are release 2.0's route ECO, leakage ECO, recorded sign-off and release run (`runs/r22_release_20.rst`). "CI" is
 `make test` of the commit that carries this table. `runs/signoff.csv` holds R27's recorded figures of both
@@ -46,7 +47,7 @@ databases.
 | Netlist against RTL | `equiv`, `rtl`, `gatesim` | all pass on both databases; faults 7 of 7 | all pass; faults 6 of 6 |
 | Clock pins | slew at most 60 ps (specification) | 34.4 ps at TT, closed and ECO; port skew 36.3 ps | 36.4 ps; port skew 34.2 ps |
 | Clock tree (specification) | insertion at most 400 ps, skew at most 100 ps | **insertion 431.6 ps, missed**, skew 68.2 ps (own clock report on the closed database, placement estimate of the clock wires); 409.3 ps and 82.1 ps with its extracted SPEF (`runs/r27_clock_report.txt`); skew 76.0 ps in sign-off | insertion 434.9 ps, missed; skew 73.2 ps |
-| DRC, LVS, routing | clean | clean on both databases (drc on the deck's windows, lvs, routing) | clean (seeds 1 to 4 pass on the ECO database) |
+| DRC, LVS, routing | clean | clean on both databases (drc on the deck's windows, lvs, routing); DRC seeds 1 to 4 pass on the ECO database | clean (seeds 1 to 4 pass on the ECO database) |
 | Clean stop, ENABLE cleared inside a descriptor | BUSY falls (integration notes, Clocks and resets) | four stops in the `apb` run pass at 16 and 8 lanes, CI; fault `enable_every_beat` fails that run | hangs with BUSY 1 |
 
 Every release 2.0.1 figure above is R27's sign-off or own check unless the row says otherwise; the clean-stop row is CI's.
@@ -55,7 +56,8 @@ Every release 2.0.1 figure above is R27's sign-off or own check unless the row s
 
 Closed for release 2.0.1: the clean stop with ENABLE cleared inside a descriptor (the `apb` run's four stops at 16
 and 8 lanes, and the fault that puts the old `desc_ready` back), and the macros' setup and hold derate in both SDCs,
-laid out and signed off in R27: both databases give SIGNOFF PASS with hold +6.96 ps at FF in both modes. R25's
+laid out and signed off in R27: both databases give SIGNOFF PASS with hold +6.96 ps at FF in both modes, and
+again in R28 against R27's record. R25's
 clock-pin slew miss (63.7 ps at TT on 16 `u_ingress.rc_spare` registers of one leaf net) is mended by route ECO
 round 2's buffer clone, and the hold that the clone took from nine `rc_spare` to `rc_head` paths by round 3's delay
 cells. No `tool:` row is left.
@@ -89,7 +91,7 @@ Known weaknesses:
 - The route ECO's round 1 stopped on a pin without an access point in R21 and R22 (`u_scan.product_carry[7]/SE`),
   and its retry costs about 18 minutes; R24 and R25 met none.
 - The DRC deck judges 66 of the 330 windows in one run, and the report does not name them, so the seeds give no
-  coverage figure; seeds 1 to 4 ran on release 2.0's hand-off database only, none on release 2.0.1's.
+  coverage figure; seeds 1 to 4 ran on the hand-off databases of release 2.0 and of release 2.0.1 (R27).
 - Surviving mutants, none reachable at a port: the inverted clock of one candidate RAM, bit 4 of the status
   crossing's start-up count, the candidate unit's draft enable on the inverted start, and the reset value of bank
   2's clear flag.
