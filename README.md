@@ -59,8 +59,8 @@ and 8 lanes, and the fault that puts the old `desc_ready` back), and the macros'
 laid out and signed off in R27: both databases give SIGNOFF PASS with hold +6.96 ps at FF in both modes, and
 again in R28 against R27's record. R25's
 clock-pin slew miss (63.7 ps at TT on 16 `u_ingress.rc_spare` registers of one leaf net) is mended by route ECO
-round 2's buffer clone, and the hold that the clone took from nine `rc_spare` to `rc_head` paths by round 3's delay
-cells. No `tool:` row is left.
+round 2's buffer clone, and the hold that the clone took from the `rc_spare` to `rc_head` paths (12 endpoints under
+the 6.5 ps floor, down to -8.2 ps at FF) by round 3's delay cells. No `tool:` row is left.
 
 Open, in `signoff/pending` with its cause and next step:
 
