@@ -207,7 +207,7 @@ pass_check=build/pass_check --out build/signoff/alcor_smp_pass -j 10
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the locked limits were not found, so nothing was compared)
     PASS  design       14 of 14 items passed, 1 s
     PASS  bench        16 of 16 items passed, 20 s
     N/A   antenna      the kit has no antenna rules
