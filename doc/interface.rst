@@ -183,10 +183,10 @@ The block holds one active request, whose beats the logit stream is carrying,
 and one queued descriptor. ``desc_ready`` is high when the queue slot is free,
 the core is out of reset, the bank clear after reset has ended, a control word
 has arrived from the APB side, and CTRL.ENABLE is 1 or a descriptor has been
-partly received. It may fall between any two beats of a descriptor. It is also
-low in the cycle after each descriptor's last beat. A complete descriptor
-becomes the active request at once when no request is active, or else in the
-cycle in which the active request's last beat is transferred.
+partly received. It is low in the cycle after each descriptor's last beat. A
+complete descriptor becomes the active request at once when no request is
+active, or else in the cycle in which the active request's last beat is
+transferred.
 
 Result stream
 =============
